@@ -134,10 +134,10 @@ proc stitch_scan_chains {chain_count scan_in scan_out chain_file} {
     lassign [port_location $port] x y
     set end_cell [add_placed_cell $end_master scan_out_driver_$chain $x $y]
     [$end_cell findITerm A] connect $shift_net
-    set tie_net [$port getNet]
-    if {$tie_net ne "NULL"} {
+    set old_net [$port getNet]
+    if {$old_net ne "NULL"} {
       $port disconnect
-      remove_idle_tie $tie_net
+      remove_dead_drivers $old_net
     }
     set output_net [odb::dbNet_create $block scan_chain_${chain}_out]
     [$end_cell findITerm Y] connect $output_net
@@ -153,15 +153,32 @@ proc stitch_scan_chains {chain_count scan_in scan_out chain_file} {
   return [lmap region $regions {llength $region}]
 }
 
-# The RTL ties scan_out low, so a tie cell left with no load goes once the port is rewired
-proc remove_idle_tie {net} {
+# The RTL ties scan_out low, and the floorplan put a port buffer between the tie cell and the port. Once the port is
+# rewired, that buffer and the tie cell behind it drive nothing, and they go with their nets: left in, their net
+# would keep the port's name and join the port again in a written netlist, as a second driver.
+proc remove_dead_drivers {net} {
   if {[llength [$net getBTerms]]} return
-  set iterms [$net getITerms]
-  if {[llength $iterms] != 1} return
-  set inst [[lindex $iterms 0] getInst]
-  if {![string match TIE* [[$inst getMaster] getName]]} return
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  if {[llength $drivers] != 1} return
+  set inst [lindex $drivers 0]
+  if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} return
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dead_drivers $input
+  }
 }
 
 # Split points {object x y} in two along the longer side of their spread until each part holds at most size points
@@ -196,7 +213,8 @@ proc buffer_scan_enable {net master fanout} {
       set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
       set name scan_enable_tree_${level}_[incr count]
       set buffer [add_placed_cell $master $name $x $y]
-      set branch [odb::dbNet_create [ord::get_db_block] $name]
+      # A net may not share an instance's name in Verilog
+      set branch [odb::dbNet_create [ord::get_db_block] ${name}_net]
       foreach load $group {
         set iterm [lindex $load 0]
         $iterm disconnect
