@@ -313,7 +313,11 @@ Clocking
 There is one clock, ``clk``, at 893 ps in mode ``func`` (scan_en at 0) and 5
 ns in mode ``shift`` (scan_en at 1). The clock enters on the west edge, where
 its root buffer sits, and runs on a double-width trunk to a tree centered in
-the core, built on M5 and above. Insertion delay is at most 350 ps at SS, SRAM
+the core, built on M4 to M7. Each RTL clock gate is copied once for every group
+of at most 16 of its registers, split by placement, and every copy is a leaf of
+the one register tree that drives its group directly; the ungated registers
+take delay buffers at the root of their subtree until both sets arrive
+together. Insertion delay is at most 350 ps at SS, SRAM
 clock pins included, against a budget of about 330 ps. The SRAMs hold every
 input for 50 ps at every corner, which is more than a strip flip-flop's
 clock-to-output at FF, so the banks are clocked about 40 ps ahead of their

@@ -1,12 +1,16 @@
 # gpc clock tree: root buffer at the west pin, wide trunk to trees centred in the core, banks on an earlier tap
 
+source [file dirname [info script]]/../lib/scan.tcl
+
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set clock_port clk
 
 # Cells and layers
-# Flip-flops stay LVT or RVT, so only the tree's own buffers are SLVT.
+# Flip-flops stay LVT or RVT, so only the tree's own buffers are SLVT. The tree routes on M4 to M7: on M5 to M7
+# alone, M6 was its only horizontal layer, and the tree roots at the core's centre overflowed it (a demand of 99
+# tracks against 22). M4 has nearly M5's resistance, on which the tree's wires are estimated.
 set root_buffer BUFx24_ASAP7_75t_SL
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set tap_buffer_master BUFx4_ASAP7_75t_SL
@@ -46,21 +50,53 @@ foreach inst [$block getInsts] {
   $clock_pin disconnect
 }
 
-# Clock gates beside their registers
-# Global placement leaves a gate near its enable logic, which can be far from the registers that it clocks, and
-# the gate's weak output would then drive the long wire to their tree. Each gate moves to the centre of its
-# registers before the tree is built.
+# Clock gates split to the leaf clusters of their registers
+# A gate that clocks hundreds of registers got a tree of its own below it, up to four levels deep, and the tree
+# builder then delayed every ungated register by the gate and that tree to balance them: the latest register sat
+# 413 ps after the clock pin, the gated tree's depth. Each gate is therefore copied once for every group of at most
+# gate_group_size of its registers, split by location, and each copy sits at the centre of its group. The copies are
+# sinks of the one register tree at the depth of a leaf, and a gate with few registers only moves to their centre.
+# The enable's fanout grows by the copies, which the repair after the tree buffers.
+set gate_group_size 16
+set gate_master_name ICGx8DC_ASAP7_75t_L
+set gate_copies 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set loads [lmap iterm [$gated_net getITerms] {
     if {[$iterm isOutputSignal]} continue
-    [$iterm getInst] getLocation
+    list $iterm {*}[placed_centre [$iterm getInst]]
   }]
   if {![llength $loads]} continue
-  set x [expr {([tcl::mathop::+ {*}[lmap location $loads {lindex $location 0}]]) / [llength $loads]}]
-  set y [expr {([tcl::mathop::+ {*}[lmap location $loads {lindex $location 1}]]) / [llength $loads]}]
-  $inst setLocation $x $y
+  set groups [bisect $loads $gate_group_size]
+  set copy 0
+  foreach group $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+    if {$copy == 0} {
+      $inst setLocation $x $y
+    } else {
+      set name [$inst getName]_copy_$copy
+      set gate [odb::dbInst_create $block [$inst getMaster] $name]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        [$gate findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+      set net [odb::dbNet_create $block ${name}_gclk]
+      [$gate findITerm GCLK] connect $net
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      incr gate_copies
+    }
+    incr copy
+  }
 }
+puts "Clock gates copied $gate_copies times, for groups of at most $gate_group_size registers"
 detailed_placement
 
 # Root buffer and trunk
@@ -80,8 +116,112 @@ foreach iterm [$port_net getITerms] {
 
 # Tree
 clock_tree_synthesis -root_buf [lindex $tree_buffers end] -buf_list $tree_buffers \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -balance_levels \
-  -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets
+
+# Gates at the leaves
+# The tree builder still hangs a small tree of its own (a root and two leaf buffers) below every gate, and then delays
+# the ungated registers through a chain of delay buffers to match: 374 ps at the latest register with the copies
+# alone. Each gate instead drives its group directly as a strong cell, and the delay buffers go, so that a gated
+# register lies a gate's delay below the leaf level. On the trial tree this gave 242 to 348 ps.
+proc bypass_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  # A dummy load of the tree builder drives nothing
+  if {$output eq "NULL"} return
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+set gate_master [[ord::get_db] findMaster $gate_master_name]
+set gates [lmap inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set inst
+}]
+set delay_buffers [lmap inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set inst
+}]
+set bypassed 0
+foreach gate $gates {
+  $gate swapMaster $gate_master
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  while {1} {
+    set buffers [lmap iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+      $iterm getInst
+    }]
+    if {![llength $buffers]} break
+    foreach buffer $buffers {
+      bypass_buffer $buffer
+      incr bypassed
+    }
+  }
+}
+foreach buffer $delay_buffers {
+  bypass_buffer $buffer
+}
+puts "Clock gates drive their groups as $gate_master_name: $bypassed tree buffers and [llength $delay_buffers] delay buffers removed"
+
+# Ungated registers behind delay buffers
+# Without the gate's delay the ungated registers lead the gated ones, so the root of their tree takes delay buffers,
+# one a round, while each brings the two means closer.
+set_propagated_clock [all_clocks]
+proc gated_lag {} {
+  set gated {}
+  set ungated {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+    set driver [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      lappend gated [get_property $pin arrival_max_rise]
+    } else {
+      lappend ungated [get_property $pin arrival_max_rise]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$gated] / [llength $gated] - [tcl::mathop::+ {*}$ungated] / [llength $ungated]}]
+}
+set register_roots [lmap iterm [[$block findNet clock_trunk] getITerms] {
+  if {[$iterm isOutputSignal] || ![string match clkbuf_regs_* [[$iterm getInst] getName]]} continue
+  set iterm
+}]
+if {[llength $register_roots] != 1} {
+  error "the trunk has [llength $register_roots] roots of an ungated register tree, not one"
+}
+set root_input [lindex $register_roots 0]
+estimate_parasitics -placement
+set lag [gated_lag]
+puts [format "Gated registers lag the ungated ones by %.1f ps before delay buffers" $lag]
+for {set round 0} {$round < 4} {incr round} {
+  set location [[$root_input getInst] getLocation]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer_master] clock_register_delay_$round]
+  $delay setLocation {*}$location
+  $delay setPlacementStatus PLACED
+  set delayed [add_clock_net clock_register_delayed_$round]
+  set upstream [$root_input getNet]
+  $root_input disconnect
+  [$delay findITerm A] connect $upstream
+  [$delay findITerm Y] connect $delayed
+  $root_input connect $delayed
+  estimate_parasitics -placement
+  set after [gated_lag]
+  puts [format "Ungated registers behind %d delay buffers: gated registers lag them by %.1f ps" [expr {$round + 1}] $after]
+  if {abs($after) < abs($lag)} {
+    set lag $after
+    continue
+  }
+  $root_input disconnect
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $delayed
+  $root_input connect $upstream
+  estimate_parasitics -placement
+  break
+}
+puts [format "Gated registers lag the ungated ones by %.1f ps" $lag]
 
 # Trunk wiring
 # The kit's rules forbid an even multiple of the minimum width (M5.W.3 and up), so the doubled trunk takes the

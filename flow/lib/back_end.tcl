@@ -97,21 +97,6 @@ proc cell_counts {} {
   return [dict create cells $cells slvt $slvt hold_buffers $hold_buffers]
 }
 
-# Clock arrival (ps) at every register and SRAM clock pin, latest edge, at one corner
-proc clock_pin_arrivals {corner} {
-  set arrivals {}
-  foreach pin [all_registers -clock_pins] {
-    set latest ""
-    foreach path [find_timing_paths -scenes $corner -to $pin -path_delay max -group_path_count 1] {
-      set latest [expr {[$path arrival] * 1e12}]
-    }
-    if {$latest ne ""} {
-      dict set arrivals [get_full_name $pin] $latest
-    }
-  }
-  return $arrivals
-}
-
 # One line a figure, to the log and to figures.txt in the stage's report folder
 proc report_stage_figures {reports title} {
   file mkdir $reports

@@ -13,10 +13,15 @@ set reports $::env(STAGE_REPORTS)
 file mkdir $reports
 
 # Routing resources
-# A quarter of every layer's tracks is held back, as the kit's own setting does, for the detailed router's pin
-# access and vias.
+# Pin access crowds M2 and M3, so more of their tracks are held back for the detailed router than of the layers
+# above, where the kit's flat quarter is eased. The first full-size route, at a flat quarter on every layer, ended
+# with its overflow in one column of gcells at the core's centre, where the trees below 117 clock gates stacked their
+# branches on the same tracks; the clock stage now puts the gates at the leaves instead.
 set_stage_routing_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
 
 report_step "Global route"
 pin_access

@@ -31,7 +31,7 @@ proc report_stage_paths {reports} {
   report_design_area
 }
 
-# Tree figures at SS: insertion delay with the SRAM clock pins, skew over the registers, and each bank's lead
+# Tree figures at SS: insertion delay with the SRAM clock pins, skew over the registers, each SRAM's arrival
 proc report_clock_tree {reports} {
   file mkdir $reports
   set registers {}

@@ -1,6 +1,7 @@
 # Back end: clock tree, routing, ECO, finish and the hand-off views, from the placed database
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+TREE_DATABASE := $(BUILD)/cts/$(BLOCK)_tree.odb
 CTS_DATABASE := $(BUILD)/cts/$(BLOCK)_cts.odb
 GLOBAL_ROUTE_DATABASE := $(BUILD)/route/$(BLOCK)_global_route.odb
 ROUTED_DATABASE := $(BUILD)/route/$(BLOCK)_routed.odb
@@ -22,8 +23,9 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 STREAM_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-.PHONY: cts global-route route eco finish gds views check-back-end
+.PHONY: clock-tree cts global-route route eco finish gds views own-checks signoff
 
+clock-tree: $(TREE_DATABASE)
 cts: $(CTS_DATABASE)
 global-route: $(GLOBAL_ROUTE_DATABASE)
 route: $(ROUTED_DATABASE)
@@ -33,8 +35,9 @@ gds: $(FINAL_GDS)
 
 # Stamps
 BACK_END_LIBRARY := $(FLOW_LIBRARY) flow/lib/paths.tcl flow/lib/back_end.tcl flow/lib/repair.tcl
-CTS_INPUTS := $(PLACED_DATABASE) $(BACK_END_LIBRARY) flow/lib/cts.tcl $(FLOW_BLOCK_DIR)/setup.tcl \
+TREE_INPUTS := $(PLACED_DATABASE) $(BACK_END_LIBRARY) flow/lib/clock_tree.tcl $(FLOW_BLOCK_DIR)/setup.tcl \
   $(FLOW_BLOCK_DIR)/clock.tcl constraints/gpc_func.sdc
+CTS_INPUTS := $(TREE_DATABASE) $(BACK_END_LIBRARY) flow/lib/cts.tcl $(FLOW_BLOCK_DIR)/setup.tcl constraints/gpc_func.sdc
 GLOBAL_ROUTE_INPUTS := $(CTS_DATABASE) $(BACK_END_LIBRARY) flow/lib/global_route.tcl $(FLOW_BLOCK_DIR)/setup.tcl \
   constraints/gpc_func.sdc
 ROUTED_INPUTS := $(GLOBAL_ROUTE_DATABASE) $(BACK_END_LIBRARY) flow/lib/detail_route.tcl $(FLOW_BLOCK_DIR)/setup.tcl
@@ -43,7 +46,9 @@ ECO_INPUTS := $(ROUTED_DATABASE) $(ROUTED_SPEF) $(BACK_END_LIBRARY) $(FLOW_BLOCK
 FINAL_INPUTS := $(ECO_DATABASE) $(BACK_END_LIBRARY) flow/lib/finish.tcl $(FLOW_BLOCK_DIR)/setup.tcl
 GDS_INPUTS := $(FINAL_DEF) flow/lib/stream_gds.py $(KLAYOUT_TECH) $(STREAM_LEFS) $(STREAM_GDS)
 
-$(BUILD)/cts/inputs.sha256: $(PLACED_DATABASE) FORCE
+$(BUILD)/cts/tree_inputs.sha256: $(PLACED_DATABASE) FORCE
+	$(call stamp,$(TREE_INPUTS),$(TOOLS))
+$(BUILD)/cts/inputs.sha256: $(TREE_DATABASE) FORCE
 	$(call stamp,$(CTS_INPUTS),$(TOOLS))
 $(BUILD)/route/global_inputs.sha256: $(CTS_DATABASE) FORCE
 	$(call stamp,$(GLOBAL_ROUTE_INPUTS),$(TOOLS))
@@ -56,9 +61,12 @@ $(BUILD)/final/inputs.sha256: $(ECO_DATABASE) FORCE
 $(BUILD)/final/gds_inputs.sha256: $(FINAL_DEF) FORCE
 	$(call stamp,$(GDS_INPUTS),$(shell klayout -v))
 
-# Clock tree and repair at SS and FF
-$(CTS_DATABASE): $(BUILD)/cts/inputs.sha256
+# Clock tree, then repair at SS and FF in a session of its own
+$(TREE_DATABASE): $(BUILD)/cts/tree_inputs.sha256
 	PLACED_DATABASE=$(PLACED_DATABASE) STAGE_REPORTS=$(@D)/reports STAGE_DATABASE=$@ \
+	  $(OPENROAD) flow/lib/clock_tree.tcl > $(@D)/clock_tree.log
+$(CTS_DATABASE): $(BUILD)/cts/inputs.sha256
+	TREE_DATABASE=$(TREE_DATABASE) STAGE_REPORTS=$(@D)/reports STAGE_DATABASE=$@ \
 	  $(OPENROAD) flow/lib/cts.tcl > $(@D)/cts.log
 
 # Global route with repair on its parasitics
@@ -130,15 +138,15 @@ $(VIEWS)/$(BLOCK)_%.sdc: $(VIEW_INPUTS) $(FINAL_SPEF) constraints/gpc_%.sdc
 	VIEW=sdc FINAL_DATABASE=$(FINAL_DATABASE) FINAL_SPEF=$(FINAL_SPEF) VIEW_SDC=constraints/gpc_$*.sdc VIEW_FILE=$@ \
 	  $(OPENROAD) flow/lib/views.tcl > $(VIEWS)/sdc_$*.log
 
-# Own checks on the final block: insertion delay at every corner and mode, SLVT share, and hold at the SRAM inputs
-# and the scan inputs at FF
-CHECK_DATABASE ?= $(FINAL_DATABASE)
-CHECK_SPEF ?= $(FINAL_SPEF)
-check-back-end: $(CHECK_DATABASE) $(CHECK_SPEF)
-	for corner in $(VIEW_CORNERS); do for mode in $(MODES); do \
-	  DATABASE=$(CHECK_DATABASE) SPEF=$(CHECK_SPEF) CHECK_CORNER=$$corner CHECK_SDC=constraints/gpc_$$mode.sdc \
-	    $(OPENROAD) flow/check/insertion_delay.tcl | grep -E '^(Insertion|FAIL|[0-9]+ clock pins)'; done; done
-	DATABASE=$(CHECK_DATABASE) $(OPENROAD) flow/check/slvt_share.tcl | grep -E '^(SLVT|FAIL)'
-	for mode in $(MODES); do \
-	  DATABASE=$(CHECK_DATABASE) SPEF=$(CHECK_SPEF) CHECK_MODE=$$mode CHECK_SDC=constraints/gpc_$$mode.sdc \
-	    $(OPENROAD) flow/check/bank_hold.tcl | grep -E '^(Hold|FAIL)'; done
+# Own checks on the final block, for the targets that signoff does not measure (flow/check/own_checks.sh)
+OWN_CHECKS := $(BUILD)/checks
+own-checks: $(FINAL_DATABASE) $(FINAL_SPEF) $(FINAL_NETLIST)
+	DATABASE=$(FINAL_DATABASE) SPEF=$(FINAL_SPEF) OUT=$(OWN_CHECKS) NUM_CORES=$(NUM_CORES) flow/check/own_checks.sh
+
+# Sign-off from a clean checkout: the block to GDS and its views, the signoff command, which records its figures in
+# runs/signoff.csv, and the own checks. Both run to the end, and make fails if either failed.
+signoff: $(FINAL_GDS) $(LAYOUT_PICTURE) $(VIEW_FILES)
+	status=0; \
+	  signoff run signoff/$(BLOCK).toml -j $(NUM_CORES) --record || status=1; \
+	  $(MAKE) own-checks || status=1; \
+	  exit $$status

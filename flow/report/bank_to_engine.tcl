@@ -5,13 +5,18 @@ source [file dirname [info script]]/../lib/paths.tcl
 source $::env(FLOW_BLOCK_DIR)/setup.tcl
 
 open_stage $::env(DATABASE)
-read_constraints $flow_sdc
-set_wire_parasitics
+# A routed database is read with its built tree and extracted parasitics, a placed one with an ideal clock and
+# estimated wires
 if {[info exists ::env(SPEF)]} {
+  set ::clock_tree_built 1
+  read_constraints $flow_sdc
   read_spef $::env(SPEF)
 } else {
+  read_constraints $flow_sdc
+  set_wire_parasitics
   estimate_parasitics -placement
 }
+puts "Bank-to-engine cycles at SS on $::env(DATABASE)[expr {[info exists ::env(SPEF)] ? " with $::env(SPEF)" : ", placement estimates"}]"
 
 # Endpoints of the four cycles, found by register name and by the SRAM master
 set registers [all_registers -cells]
