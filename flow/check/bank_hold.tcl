@@ -6,10 +6,19 @@ source $::env(FLOW_BLOCK_DIR)/setup.tcl
 
 set mode $::env(CHECK_MODE)
 open_corners_stage $::env(DATABASE) {FF}
-read_spef $::env(SPEF)
+# Parasitics are read again after the SDC's loads. Without SPEF (a database before routing) wires are estimated from
+# placement, and the check says so.
 set ::clock_tree_built 1
-read_constraints $::env(CHECK_SDC)
-read_spef $::env(SPEF)
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  read_constraints $::env(CHECK_SDC)
+  read_spef $::env(SPEF)
+} else {
+  puts "No SPEF: wires estimated from placement"
+  read_constraints $::env(CHECK_SDC)
+  set_stage_parasitics
+  estimate_parasitics -placement
+}
 set failures {}
 
 switch $mode {

@@ -8,11 +8,19 @@ set corner $::env(CHECK_CORNER)
 set mode [file rootname [file tail $::env(CHECK_SDC)]]
 open_corners_stage $::env(DATABASE) [list $corner]
 
-# Parasitics are read again after the SDC's loads
-read_spef $::env(SPEF)
+# Parasitics are read again after the SDC's loads. Without SPEF (a database before routing) wires are estimated from
+# placement, and the check says so.
 set ::clock_tree_built 1
-read_constraints $::env(CHECK_SDC)
-read_spef $::env(SPEF)
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  read_constraints $::env(CHECK_SDC)
+  read_spef $::env(SPEF)
+} else {
+  puts "No SPEF: wires estimated from placement"
+  read_constraints $::env(CHECK_SDC)
+  set_stage_parasitics
+  estimate_parasitics -placement
+}
 
 # {pin {arrival macro}} for every register and SRAM clock pin
 proc latest_arrivals {} {

@@ -9,3 +9,8 @@ check-reset:
 check-scan: $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_DATABASE))
 	FINAL_NETLIST=$(FINAL_NETLIST) PLACED_DATABASE=$(PLACED_DATABASE) SCAN_CHAIN_FILE=$(SCAN_CHAIN_FILE) \
 	  tests/scan/run.sh
+
+# Each back-end own check once on a database that it must reject (the clock tree before repair, and copies of it)
+.PHONY: check-bad-inputs
+check-bad-inputs: $(BUILD)/cts/$(BLOCK)_tree.odb
+	DATABASE=$< tests/own_checks/run.sh
