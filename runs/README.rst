@@ -59,3 +59,13 @@ Area is the standard-cell area without the banks.
      - not run
      - 26,711
      - :doc:`route_one_engine`
+   * - clock gates at the leaves
+     - 9ecd9e7
+     - clock tree and repair
+     - +0.9
+     - 0
+     - +9.4 (FF)
+     - not run
+     - not run
+     - 26,592 (placed, after repair)
+     - :doc:`cts_gate_copies`

@@ -24,3 +24,9 @@ sdc = ["constraints/gpc_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/gpc_shift.sdc"]
+
+# The completion word's bit 16 is specified as 0 (doc/interface.rst, Completion)
+[[allow]]
+what = "constant_output"
+names = ["cpl_data[16]"]
+reason = "bit 16 of the completion word is reserved and specified as 0"
