@@ -2,8 +2,8 @@
 Design review record
 =====================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, in four independent passes (ordinary operation,
+The plan was reviewed before design work in four independent passes that had
+only the requirements and the plan (ordinary operation,
 limits and errors, budgets, and the plan as a whole). A second reading of the
 plan added case S1. Each row below gives the failing case as it was worked
 through the plan, its severity, the fix that went into the specification, and
@@ -100,7 +100,10 @@ the test or run that covers it. A row whose test is not yet in place says so.
      - Banks are clocked about 40 ps early from an earlier tap, and chains are
        stitched within clock leaf clusters.
      - FF hold at the SRAM pins and at scan inputs in shift mode, with the
-       hold-buffer count, after the clock tree (not run yet).
+       hold-buffer count (flow/check/bank_hold.tcl). After the clock tree the
+       banks lead their strips by 25 to 47 ps and hold at FF is +9.4 ps with
+       7,920 hold buffers (runs/cts_gate_copies.rst); the check on the final
+       block is in runs/first_pass.rst.
    * - R10
      - The plan put the bank address register both in the scheduler and in
        the bank strip, so the four-cycle count could be off by one.
@@ -124,7 +127,11 @@ the test or run that covers it. A row whose test is not yet in place says so.
      - medium
      - Root buffer at the pin, double-width trunk, flip-flops in LVT or RVT,
        clock cells allowed in SLVT, budget 330 ps.
-     - Insertion delay at SS and the SLVT share after the tree (not run yet).
+     - Insertion delay at every corner and mode and the SLVT share
+       (flow/check/insertion_delay.tcl, slvt_share.tcl). After the tree:
+       241.7 to 319.1 ps at SS with the SRAM clock pins, SLVT 5.14%
+       (runs/cts_gate_copies.rst); the final block is in
+       runs/first_pass.rst.
    * - R13
      - "Chase disabled tries the first pattern" could mean flipping the first
        position.

@@ -46,6 +46,15 @@ counted from the mean clock arrival at the registers. The banks are clocked
 ahead of their strip registers, so their clock pins show a lower latency
 than the flip-flops.
 
+Timing levels
+=============
+
+``gpc`` is the project's only hardened level and has no hardened block inside
+it, so signoff times it flat from its own database and extracted parasitics.
+The specification's own script for flat timing across a hierarchy has nothing
+to cover here and is not written; the top-level team times the four copies
+flat at its own level.
+
 Power
 =====
 

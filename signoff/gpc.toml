@@ -25,7 +25,7 @@ sdc = ["constraints/gpc_func.sdc"]
 name = "shift"
 sdc = ["constraints/gpc_shift.sdc"]
 
-# The completion word's bit 16 is specified as 0 (doc/interface.rst, Completion)
+# The completion word's bit 16 is specified as 0 (Laatzen-GPC interface, Completion)
 [[allow]]
 what = "constant_output"
 names = ["cpl_data[16]"]

@@ -1,0 +1,27 @@
+==========================
+First full pass, to sign-off
+==========================
+
+Run: ``make route`` and the stages after it at commit 62bbbd2, on the global
+route of :doc:`route_gate_copies`. Eight threads. This record grows with the
+pass; each section says what had run when it was written.
+
+Detailed route
+==============
+
+``detailed_route`` with the global route's guides, signals on M2 to M7. Its
+first pass (iteration 0) took 1 h 40 min and ended with::
+
+    [INFO DRT-0199]   Number of violations = 50383.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    766      0    488      0     16      0      8      0
+    EOL                  0   1343      0    293      0    301      0     51      0      2      0      0
+    Metal Spacing      588   6603      0   7947      0   1263      0    179      0     13      0      1
+    Recheck             24   5135      0   3871      0   1369      0    250      0     17      0      1
+    Short                0   3199    116   2630     52    790     43    259      3     18      2      0
+    eolKeepOut           0   9453      0   1470      0   1537      0    272      0      9      0      0
+    [INFO DRT-0267] cpu time = 13:00:08, elapsed time = 01:40:11, memory = 31982.67 (MB), peak = 34182.89 (MB)
+    Total wire length = 758325 um.
+
+Four fifths of the markers are on M2 and M3, where the global route had held
+back half and 40% of the tracks; the router's own repair passes followed.

@@ -17,15 +17,15 @@ The picture is the clock-tree database of the run in runs/cts_one_engine.rst (no
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock at SS | 893 ps | WNS +2.3 ps after the clock tree (placed -30.3 ps) | runs/cts_one_engine.rst |
+| clock at SS | 893 ps | WNS 0.0 ps on global-route parasitics after repair (+0.9 ps after the clock tree) | runs/route_gate_copies.rst |
 | four-pass frame | 2,900 cycles (3,950 with one engine) | 3,154 cycles | `make bench` (`FIGURE four_pass_cycles`) |
-| cells | about 50,000 | 66,981 synthesized | runs/trial_synthesis.rst |
+| cells | about 50,000 | 66,981 synthesized, 78,331 after global-route repair | runs/trial_synthesis.rst, runs/route_gate_copies.rst |
 | utilization at global placement | 46% | 45.92% | runs/place_one_engine.rst |
 | outline | 1.4:1 | 199.26 x 278.91 um | runs/place_one_engine.rst |
-| SLVT share | at most 35% | 7.1% after the clock tree | runs/cts_one_engine.rst |
-| insertion delay at SS | at most 350 ps | 413.4 ps (missed) | runs/cts_one_engine.rst |
-| hold at FF | met | -13.0 ps on eight scan inputs (missed) | runs/cts_one_engine.rst |
-| routing | no overflow, no DRC | global route overflow 162 (missed) | runs/route_one_engine.rst |
+| SLVT share | at most 35% | 5.09% after global route | runs/route_gate_copies.rst |
+| insertion delay at SS | at most 350 ps | 241.7 to 319.1 ps after the clock tree (placement estimate) | runs/cts_gate_copies.rst |
+| hold at FF | met | +9.8 ps on global-route parasitics, 8,824 hold buffers | runs/route_gate_copies.rst |
+| routing | no overflow, no DRC | global route: no overflow; detailed route not finished | runs/route_gate_copies.rst |
 | static IR drop | at most 2% per rail | not run | |
 | bench against the model | bit-exact | 10 of 10 runs pass | `make bench` |
 | coverage | 90% lines and branches | 100% and 100% | `make ci` |
