@@ -1,6 +1,6 @@
-==========================
+============================
 First full pass, to sign-off
-==========================
+============================
 
 Run: ``make route`` and the stages after it at commit 62bbbd2, on the global
 route of :doc:`route_gate_copies`. Eight threads. This record grows with the

@@ -30,6 +30,24 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$electrical} {
   exit
 }
 
+# A repair reroutes the nets that it touches, which is only worth it on a route without markers: on one with markers
+# the router reworks their regions anyway, so the database goes on unchanged and the figures above stand as the
+# route's.
+set markers ""
+set figures [open $::env(ROUTER_FIGURES)]
+foreach line [split [read $figures] "\n"] {
+  regexp {^router_violations ([0-9]+)$} $line -> markers
+}
+close $figures
+if {$markers eq ""} {
+  error "$::env(ROUTER_FIGURES) gives no count of router markers"
+}
+if {$markers > 0} {
+  puts "The route left $markers router markers: no timing repair on it"
+  save_stage $::env(STAGE_DATABASE)
+  exit
+}
+
 # Pins of every net before the repair, and every cell's master and place
 set block [ord::get_db_block]
 proc net_pins {net} {

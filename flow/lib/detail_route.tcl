@@ -2,7 +2,8 @@
 
 source [file dirname [info script]]/back_end.tcl
 source $::env(FLOW_BLOCK_DIR)/setup.tcl
-set_thread_count $num_cores
+source $::env(FLOW_BLOCK_DIR)/route.tcl
+set_thread_count $route_threads
 
 open_stage $::env(GLOBAL_ROUTE_DATABASE)
 set reports $::env(STAGE_REPORTS)
@@ -11,7 +12,7 @@ file mkdir $reports
 report_step "Detailed route"
 set_stage_routing_layers
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -droute_end_iter $route_end_iteration -verbose 1
 
 report_step "Fill"
 filler_placement $fill_cells

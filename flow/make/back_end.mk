@@ -6,6 +6,7 @@ CTS_DATABASE := $(BUILD)/cts/$(BLOCK)_cts.odb
 GLOBAL_ROUTE_DATABASE := $(BUILD)/route/$(BLOCK)_global_route.odb
 ROUTED_DATABASE := $(BUILD)/route/$(BLOCK)_routed.odb
 ROUTED_SPEF := $(BUILD)/route/$(BLOCK)_routed.spef
+ROUTER_FIGURES := $(BUILD)/route/detail_reports/figures.txt
 ECO_DATABASE := $(BUILD)/eco/$(BLOCK)_eco.odb
 FINAL_DATABASE := $(BUILD)/final/$(BLOCK)_final.odb
 FINAL_DEF := $(BUILD)/final/$(BLOCK)_final.def
@@ -40,7 +41,8 @@ TREE_INPUTS := $(PLACED_DATABASE) $(BACK_END_LIBRARY) flow/lib/clock_tree.tcl $(
 CTS_INPUTS := $(TREE_DATABASE) $(BACK_END_LIBRARY) flow/lib/cts.tcl $(FLOW_BLOCK_DIR)/setup.tcl constraints/gpc_func.sdc
 GLOBAL_ROUTE_INPUTS := $(CTS_DATABASE) $(BACK_END_LIBRARY) flow/lib/global_route.tcl $(FLOW_BLOCK_DIR)/setup.tcl \
   constraints/gpc_func.sdc
-ROUTED_INPUTS := $(GLOBAL_ROUTE_DATABASE) $(BACK_END_LIBRARY) flow/lib/detail_route.tcl $(FLOW_BLOCK_DIR)/setup.tcl
+ROUTED_INPUTS := $(GLOBAL_ROUTE_DATABASE) $(BACK_END_LIBRARY) flow/lib/detail_route.tcl $(FLOW_BLOCK_DIR)/setup.tcl \
+  $(FLOW_BLOCK_DIR)/route.tcl
 ECO_INPUTS := $(ROUTED_DATABASE) $(ROUTED_SPEF) $(BACK_END_LIBRARY) $(FLOW_BLOCK_DIR)/eco.tcl \
   $(FLOW_BLOCK_DIR)/setup.tcl constraints/gpc_func.sdc
 FINAL_INPUTS := $(ECO_DATABASE) $(BACK_END_LIBRARY) flow/lib/finish.tcl $(FLOW_BLOCK_DIR)/setup.tcl
@@ -84,7 +86,8 @@ $(ROUTED_SPEF): $(ROUTED_DATABASE) flow/lib/extract.tcl
 
 # Repair round on extracted timing
 $(ECO_DATABASE): $(BUILD)/eco/inputs.sha256
-	ROUTED_DATABASE=$(ROUTED_DATABASE) ROUTED_SPEF=$(ROUTED_SPEF) STAGE_REPORTS=$(@D)/reports STAGE_DATABASE=$@ \
+	ROUTED_DATABASE=$(ROUTED_DATABASE) ROUTED_SPEF=$(ROUTED_SPEF) ROUTER_FIGURES=$(ROUTER_FIGURES) \
+	  STAGE_REPORTS=$(@D)/reports STAGE_DATABASE=$@ \
 	  $(OPENROAD) $(FLOW_BLOCK_DIR)/eco.tcl > $(@D)/eco.log
 
 # Final database, DEF and netlist
