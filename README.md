@@ -77,30 +77,39 @@ build/ is a scratch folder and is never committed.
 ## Closed and open
 
 The RTL is frozen with its outline (doc/spec.rst, RTL freeze). These are
-closed, by `make ci` on this commit and the runs named above:
+closed, by `make ci` and the runs named above:
 
 - The testbench matches the model bit for bit in all ten runs, including the
   three raw error rates, frames that never converge, back-pressure, malformed
   streams, reset in every phase and the completion-order case.
 - `signoff run --only lock,design,bench,coverage,mutants` passes.
-- The design places on its floorplan at 45.92% with worst setup slack -30.3 ps
-  at SS, and `signoff run --early` on the placed database passes every item it
-  judges.
+- The design places on its floorplan at 45.92%, and `signoff run --early` on
+  the placed database passes every item it judges.
+- The clock tree meets the insertion-delay budget at SS on placement
+  estimates (241.7 to 319.1 ps, SRAM clock pins included), with setup met at
+  SS and hold at FF after repair (runs/cts_gate_copies.rst).
+- Global routing ends without overflow, and setup and hold stay met on its
+  parasitics (runs/route_gate_copies.rst).
+- On the global-route database, `signoff run --only
+  size,structure,equiv,crossings,rtl,gatesim` passed every item but one
+  constant output, bit 16 of the completion word, which the interface
+  specifies as 0 and which signoff/gpc.toml now lists with that reason.
+- The project's own scan shift test passes on the placed netlist, and each
+  back-end own check rejects a bad database (`make check-bad-inputs`).
 
 These are open:
 
 - The locked four-pass goal of 2,900 cycles is the two-engine bound. With the
   one engine that the trial synthesis chose the frame takes 3,154 cycles,
   inside the requirements' one-engine bound of 3,950 (signoff/pending).
-- The clock tree's insertion delay is 413.4 ps against 350 ps, and eight scan
-  inputs keep up to -13 ps of hold at FF after 11,963 hold buffers.
-- Global routing stops with 162 overflows in four gcells near the core's
-  centre, so there is no routed database, GDS, hand-off view or whole
-  `signoff run` yet. The cause is not found (runs/route_one_engine.rst).
-- Not run yet: extraction, static IR drop, power, DRC, LVS, equivalence,
-  gate-level simulation, the bank-to-engine report on a routed database,
-  and the shift mode after the tree.
+- Detailed routing is crowded on M2 and M3: its first iteration took 1 h 40
+  min and left 50,383 markers, and a full route could not finish in a working
+  session. This pass routes one iteration (flow/gpc/route.tcl), so its routed
+  database carries markers, and the ECO stage does no repair on it
+  (runs/first_pass.rst). The cause of the crowding is not yet found.
+- Not yet run on a routed database: extraction, static IR drop, power, DRC,
+  LVS, the whole `signoff run`, the hand-off views and the own checks on the
+  final block.
 
-The figures come from commit 2a78497 (RTL) with the flow of this commit's
-parent; the placement, clock-tree and global-route records in runs/ say which
-scripts each run used.
+The figures come from commit 2a78497 (RTL) with the flow of the commits named
+in each record in runs/.
