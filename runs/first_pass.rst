@@ -25,3 +25,10 @@ first pass (iteration 0) took 1 h 40 min and ended with::
 
 Four fifths of the markers are on M2 and M3, where the global route had held
 back half and 40% of the tracks; the router's own repair passes followed.
+
+The same first iteration on twelve threads (flow/gpc/route.tcl at commit
+41d3028) took 1 h 15 min, after 11 minutes of pin access, and ended with the
+same count, 50,383 markers. The router's end iteration turned out to be
+inclusive: ``-droute_end_iter 1`` went on into iteration 1, which reached 10%
+in 11 minutes, and that run was stopped. The setting is now 0, on fourteen
+threads.
