@@ -63,14 +63,16 @@ floorplan and scan checks, and `signoff run --early` on the placed database.
 In a fresh clone on this machine the function checks took about 10 minutes and
 the flow with its early run about 40, side by side, against an aim of 20.
 `make check-reset` and `make check-scan` run the project's own reset and scan
-simulations (about 5 and 7 minutes).
+simulations (about 5 and 7 minutes), `make own-checks` runs every own check
+on the final block (flow/check/own_checks.sh), and `make check-bad-inputs`
+shows each back-end own check rejecting a bad database.
 
 | command | does |
 |---|---|
 | `make bench` | the testbench on the RTL through signoff |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `views` | one stage of the flow, each saving a database under build/gpc/ |
+| `make synth`, `floorplan`, `place`, `clock-tree`, `cts`, `global-route`, `route`, `eco`, `finish`, `gds`, `views` | one stage of the flow, each saving a database under build/gpc/ |
 | `make trial` | the trial synthesis at one and two engines |
-| `make signoff` | every stage from a clean checkout, then `signoff run signoff/gpc.toml` and the project's own checks |
+| `make signoff` | every stage from a clean checkout to GDS and views, then `signoff run signoff/gpc.toml --record` (runs/signoff.csv) and the project's own checks |
 
 build/ is a scratch folder and is never committed.
 
