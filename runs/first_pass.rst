@@ -32,3 +32,18 @@ same count, 50,383 markers. The router's end iteration turned out to be
 inclusive: ``-droute_end_iter 1`` went on into iteration 1, which reached 10%
 in 11 minutes, and that run was stopped. The setting is now 0, on fourteen
 threads.
+
+Where the crowding is
+---------------------
+
+Pins on signal nets per 10 x 10 um bin of the global-route database, counted
+by a short OpenROAD script (not committed): 413 bins, median 664 pins, and the
+densest fifteen at 1,600 to 1,912, nearly three times the median, at a cell
+area of only 41 to 56% of the bin. The densest column lies at x 100 to
+110 um, y 110 to 150 um, the middle of the core between the bank columns,
+and is made of OA33x2, OA22x2, AND4x1 and OR3x1 cells: the selection logic in
+front of the engine inputs. Global placement spreads cells by area, not by
+pins, and ran timing-driven only (flow/lib/global_place.tcl), so nothing held
+these many-pinned cells apart. The next pass places with routability-driven
+spreading, padding on the many-pinned cells, or both, and is judged at
+global route by the same count before detailed routing starts.
