@@ -47,3 +47,20 @@ pins, and ran timing-driven only (flow/lib/global_place.tcl), so nothing held
 these many-pinned cells apart. The next pass places with routability-driven
 spreading, padding on the many-pinned cells, or both, and is judged at
 global route by the same count before detailed routing starts.
+
+Routed database
+===============
+
+Iteration 0 on fourteen threads (commit 6fe8971) took 1 h 13 min in all with
+pin access and fill, and ended with the same 50,383 markers. Extraction
+(flow/lib/extract.tcl) and the ECO stage's timing of the routed block::
+
+    Routed block: setup 3.3 ps at SS, hold 1.3 ps at FF, 23 slew, capacitance or fanout violations
+    The route left 50383 router markers: no timing repair on it
+
+78,331 cells, SLVT 5.09%, 8,824 hold buffers, utilization 49.85%. The worst
+setup endpoints are the enables of the copies of bank 6's write gate (+3.4 to
++7.9 ps). The final database, DEF, netlist, SPEF and GDS were written from it
+(``make finish gds``, 7 min 30 s). The layout picture (runs/gpc_layout.png,
+flow/report/layout_picture.py: M3 to M7 over the cells) shows the densest
+wiring along the banks' pin edges, facing the core, and at its centre.
