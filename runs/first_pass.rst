@@ -64,3 +64,79 @@ setup endpoints are the enables of the copies of bank 6's write gate (+3.4 to
 (``make finish gds``, 7 min 30 s). The layout picture (runs/gpc_layout.png,
 flow/report/layout_picture.py: M3 to M7 over the cells) shows the densest
 wiring along the banks' pin edges, facing the core, and at its centre.
+
+Sign-off run
+============
+
+``signoff run signoff/gpc.toml -j 8 --record`` on the final database and GDS
+above, started at 19:59 and still in its routing check when this record was
+written at 46 minutes; its verdict line and runs/signoff.csv were therefore
+not reached in this pass. The groups that had ended, in the tool's own lines:
+
+=========== ============================ =========================================================
+check       result                       notes
+=========== ============================ =========================================================
+lock        PASS 2 of 2
+design      PASS 14 of 14
+bench       PASS 13 of 13
+coverage    PASS 3 of 3
+mutants     PASS 2 of 2                  survivors 6, 12, 14 (all) and 95, 105 (control), listed
+gatesim     PASS 20 of 20                synthesized and final netlists
+size        PASS 2 of 2
+structure   PASS 7 of 7                  cpl_data[16] listed as specified 0
+equiv       PASS 6 of 6                  compared with scan_en = 0
+rtl         PASS 7 of 7                  16 compare points rest on random cycles
+crossings   PASS 2 of 2
+placement   PASS 4 of 4
+macros      PASS 7 of 7
+grid        PASS 7 of 7
+antenna     N/A                          the kit has no antenna rules
+parasitics  PASS 3 of 3
+corners     PASS 11 of 11
+slack       PASS 36 of 36                both modes, every corner; SRAM paths are estimates
+clocks      PASS 10 of 10
+sdc         PASS 20 of 20
+constrained PASS 19 of 19
+exceptions  PASS 3 of 3
+power       PASS 3 of 3                  no glitch power; the SRAM's power is its stated 1.5 mW
+ir          PASS 2 of 2                  VDD and VSS fed over their nine M9 pin shapes each
+electrical  FAIL 11 of 13                23 clock-gate enable pins over 320 ps slew at SS
+lvs         FAIL 6 of 7                  1,518 shorts, VDD to VSS among them
+drc         FAIL 3 of 21                 M4.S.2 244, M4.AUX.3 158, M4.S.1 154, M5.S.2 34 and more
+routing     not ended
+=========== ============================ =========================================================
+
+The electrical, LVS and DRC misses, and the routing check's, come from the
+route that stopped after its first iteration; each is a row in
+signoff/pending.
+
+Own checks
+==========
+
+``make own-checks`` (flow/check/own_checks.sh) on the same final database and
+its SPEF:
+
+==================== ======= ==============================================================
+check                result  figure
+==================== ======= ==============================================================
+reset (four-state)   PASS    outputs known after a 4-edge reset, tready on edge 7
+scan shift           PASS    16 chains of 1,279 to 1,280 flip-flops on the final netlist
+insertion delay      PASS    217.9 to 326.8 ps at SS, 174.3 to 270.4 ps at TT, in both
+                             modes, SRAM clock pins included (FF also passed)
+utilization          FAIL    the check crashed on the routed database (see below)
+SLVT share           PASS    5.09% of cells
+FF hold, func        PASS    worst +11.7 ps at an SRAM input, 0 of 2,112 failing
+FF hold, shift       PASS    worst +1.3 ps at a scan input, 0 of 20,465 failing;
+                             8,824 hold buffers
+bank-to-engine       PASS    cycles 1 to 4: +446.0, +596.9, +499.3, +110.6 ps at SS,
+                             wire share 0.6%, 1.1%, 0.1%, 6.3%; worst cycle 4
+==================== ======= ==============================================================
+
+The utilization check (flow/check/floorplan_targets.tcl) had never run on a
+routed database: it called a method that odb's wires do not have, and it took
+the kit's hold buffers (HB cells) in the chains for loads, so it lost every
+chain after its first hold buffer. The wire-layer loop, which signoff's
+routing check covers (top_layer), is removed, and HB cells are followed like
+buffers; run again on the final database by hand it passes (utilization at
+global placement 45.92%, die 199.26 x 278.91 um, 16 chains of 1,279 to
+1,280). The runner's own summary still shows the failed run.

@@ -164,17 +164,7 @@ set top_level [[[ord::get_db_tech] findLayer $top_signal] getRoutingLevel]
 if {$top_signal ne "M7" || [$block getMaxRoutingLayer] != $top_level} {
   fail "signal routing ends at level [$block getMaxRoutingLayer] ($signal_layers), not M7"
 }
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      fail "net [$net getName] has a wire above $top_signal"
-      break
-    }
-  }
-}
+# The routed wires' layers are signoff's routing check (top_layer); here only the settings and the pins are held.
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach pin [$bterm getBPins] {
@@ -199,7 +189,8 @@ proc loads_through_buffers {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName] -> kind]} {
+      # The kit's hold buffers (HB) are buffers too, and hold repair puts them into the chains
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] -> kind]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend pending [list $output [expr {$inversions + ($kind eq "INV")}]]

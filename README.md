@@ -17,17 +17,18 @@ The picture is the final GDS of the first full pass (runs/first_pass.rst), drawn
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock at SS | 893 ps | WNS 0.0 ps on global-route parasitics after repair (+0.9 ps after the clock tree) | runs/route_gate_copies.rst |
+| clock at SS | 893 ps | signoff slack: 36 of 36 items pass (setup and hold, both modes, every corner); flow: setup +3.3 ps at SS extracted | runs/first_pass.rst |
 | four-pass frame | 2,900 cycles (3,950 with one engine) | 3,154 cycles | `make bench` (`FIGURE four_pass_cycles`) |
-| cells | about 50,000 | 66,981 synthesized, 78,331 after global-route repair | runs/trial_synthesis.rst, runs/route_gate_copies.rst |
-| utilization at global placement | 46% | 45.92% | runs/place_one_engine.rst |
+| cells | about 50,000 | 66,981 synthesized, 78,331 routed | runs/trial_synthesis.rst, runs/first_pass.rst |
+| utilization at global placement | 46% | 45.92% (49.85% routed) | runs/first_pass.rst |
 | outline | 1.4:1 | 199.26 x 278.91 um | runs/place_one_engine.rst |
-| SLVT share | at most 35% | 5.09% after global route | runs/route_gate_copies.rst |
-| insertion delay at SS | at most 350 ps | 241.7 to 319.1 ps after the clock tree (placement estimate) | runs/cts_gate_copies.rst |
-| hold at FF | met | +9.8 ps on global-route parasitics, 8,824 hold buffers | runs/route_gate_copies.rst |
-| routing | no overflow, no DRC | global route: no overflow; detailed route not finished | runs/route_gate_copies.rst |
-| static IR drop | at most 2% per rail | not run | |
-| bench against the model | bit-exact | 10 of 10 runs pass | `make bench` |
+| SLVT share | at most 35% | 5.09% | own check, runs/first_pass.rst |
+| insertion delay at SS | at most 350 ps | 217.9 to 326.8 ps, SRAM clock pins included, extracted | own check, runs/first_pass.rst |
+| hold at FF | met | signoff: met; own check +11.7 ps at the SRAM inputs, +1.3 ps at the scan inputs, 8,824 hold buffers | runs/first_pass.rst |
+| bank-to-engine | recorded | worst cycle 4, +110.6 ps, 6.3% wire | own check, runs/first_pass.rst |
+| routing | no overflow, no DRC | global route: no overflow; detailed route stopped after one iteration with 50,383 markers; DRC 18 of 21 rule items fail, LVS 1,518 shorts (missed) | runs/first_pass.rst |
+| static IR drop | at most 2% per rail | signoff ir: pass | runs/first_pass.rst |
+| bench against the model | bit-exact | 10 of 10 runs pass; gate level 20 of 20 | `make bench`, runs/first_pass.rst |
 | coverage | 90% lines and branches | 100% and 100% | `make ci` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `make ci` |
 
@@ -78,40 +79,43 @@ build/ is a scratch folder and is never committed.
 
 ## Closed and open
 
-The RTL is frozen with its outline (doc/spec.rst, RTL freeze). These are
-closed, by `make ci` and the runs named above:
+The RTL is frozen with its outline (doc/spec.rst, RTL freeze). The first full
+pass reached a routed database and GDS and ran `signoff run` on them; its
+record is runs/first_pass.rst. Closed there:
 
-- The testbench matches the model bit for bit in all ten runs, including the
-  three raw error rates, frames that never converge, back-pressure, malformed
-  streams, reset in every phase and the completion-order case.
-- `signoff run --only lock,design,bench,coverage,mutants` passes.
-- The design places on its floorplan at 45.92%, and `signoff run --early` on
-  the placed database passes every item it judges.
-- The clock tree meets the insertion-delay budget at SS on placement
-  estimates (241.7 to 319.1 ps, SRAM clock pins included), with setup met at
-  SS and hold at FF after repair (runs/cts_gate_copies.rst).
-- Global routing ends without overflow, and setup and hold stay met on its
-  parasitics (runs/route_gate_copies.rst).
-- On the global-route database, `signoff run --only
-  size,structure,equiv,crossings,rtl,gatesim` passed every item but one
-  constant output, bit 16 of the completion word, which the interface
-  specifies as 0 and which signoff/gpc.toml now lists with that reason.
-- The project's own scan shift test passes on the placed netlist, and each
-  back-end own check rejects a bad database (`make check-bad-inputs`).
+- The testbench matches the model bit for bit in all ten runs, on RTL and on
+  the synthesized and final netlists; coverage, mutants, equivalence, RTL
+  match, structure and crossings pass.
+- Timing: slack passes in both modes at every corner on extracted
+  parasitics, with clocks, SDC, constraints and exceptions passing; power and
+  static IR drop pass; placement, macros and the grid pass.
+- The own checks: the four-state reset simulation, the scan shift through all
+  16 chains on the final netlist, insertion delay at every corner and mode,
+  the SLVT share, FF hold at the SRAM inputs and in shift, and the
+  bank-to-engine report. Each back-end own check rejects a bad database
+  (`make check-bad-inputs`).
 
-These are open:
+Open (signoff/pending):
 
 - The locked four-pass goal of 2,900 cycles is the two-engine bound. With the
   one engine that the trial synthesis chose the frame takes 3,154 cycles,
-  inside the requirements' one-engine bound of 3,950 (signoff/pending).
-- Detailed routing is crowded on M2 and M3: its first iteration took 1 h 40
-  min and left 50,383 markers, and a full route could not finish in a working
-  session. This pass routes one iteration (flow/gpc/route.tcl), so its routed
-  database carries markers, and the ECO stage does no repair on it
-  (runs/first_pass.rst). The cause of the crowding is not yet found.
-- Not yet run on a routed database: extraction, static IR drop, power, DRC,
-  LVS, the whole `signoff run`, the hand-off views and the own checks on the
-  final block.
+  inside the requirements' one-engine bound of 3,950.
+- Detailed routing is crowded on M2 and M3: its first iteration took over an
+  hour and left 50,383 markers, beside the many-pinned selection cells at the
+  core's centre and along the banks' pin edges, and a full route does not
+  finish in a working session. This pass routes one iteration
+  (flow/gpc/route.tcl), so DRC (18 of 21 rule items), LVS (1,518 shorts) and
+  signoff's routing check miss, and the ECO stage skipped its repair, which
+  leaves 23 clock-gate enables over the 320 ps slew limit. Global placement
+  ran timing-driven only; the next pass spreads the many-pinned cells.
+- The whole `signoff run` was still in its routing check when this pass
+  landed, so its verdict line and runs/signoff.csv were not reached.
+- The hand-off views were not built in this pass.
+- The utilization check crashed on the routed database in the own-check run;
+  it is fixed and passes when run alone, but the runner's summary of this
+  pass shows the failure.
+- Five mutants survive (listed in runs/first_pass.rst); the bars are met,
+  and better tests for them are still to be written.
 
-The figures come from commit 2a78497 (RTL) with the flow of the commits named
-in each record in runs/.
+The figures come from commit 2a78497 (RTL) with the flow of commit 6fe8971
+for the routed database, and of the commits named in each record in runs/.
