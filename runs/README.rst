@@ -69,3 +69,13 @@ Area is the standard-cell area without the banks.
      - not run
      - 26,592 (placed, after repair)
      - :doc:`cts_gate_copies`
+   * - first full pass
+     - 6fe8971
+     - detailed route (one iteration), GDS, signoff run
+     - +3.3 (extracted)
+     - 0
+     - +1.3 (FF, extracted)
+     - 0
+     - 50,383 router markers
+     - 26,686 (global route, after repair)
+     - :doc:`first_pass`
