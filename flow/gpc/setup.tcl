@@ -24,7 +24,14 @@ set scan_out scan_out
 set scan_chains 16
 
 # Placement
-set placement_density 0.60
+# The first routed database left 50,383 router markers after iteration 0, two thirds of them in the strips beside
+# the banks' pin edges (x 36 to 60 um and 140 to 160 um) and in the centre, where bins of 10 um held up to 1,912 pins
+# (median 664) at only 41 to 56% cell area. The movable cells fill 32% of the free core, so the bins are capped at
+# half, cells are padded by a site on each side for pin access, and the timing-driven pass also inflates cells where
+# the placer's congestion estimate overflows.
+set placement_density 0.50
+set placement_padding_sites 1
+set placement_routability_driven 1
 
 # Routing
 set signal_layers M2-M7

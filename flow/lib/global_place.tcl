@@ -20,8 +20,11 @@ puts [format "Utilization at the start of global placement: %.2f%%" [expr {100 *
 # The scan enable reaches over 20,000 pins, and re-estimating so large a net after each repair stalls the timing-driven
 # placement. A first placement without timing locates its loads for a tree, and the timing-driven placement then
 # starts afresh with the tree in the netlist.
+set padding [list -pad_left $placement_padding_sites -pad_right $placement_padding_sites]
+set routability [expr {$placement_routability_driven ? {-routability_driven} : {}}]
+
 report_step "Global placement without timing"
-global_placement -density $placement_density
+global_placement -density $placement_density {*}$padding
 
 report_step "Scan enable tree"
 set port_loads [[[$block findBTerm $scan_enable] getNet] getITerms]
@@ -29,7 +32,7 @@ set enable_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
 puts "Inserted [buffer_scan_enable $enable_net $port_buffer_cell 24] scan enable buffers"
 
 report_step "Timing-driven global placement"
-global_placement -timing_driven -density $placement_density
+global_placement -timing_driven {*}$routability -density $placement_density {*}$padding
 
 report_step "Scan stitching"
 set lengths [stitch_scan_chains $scan_chains $scan_in $scan_out $::env(SCAN_CHAIN_FILE)]
