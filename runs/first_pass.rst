@@ -69,9 +69,15 @@ Sign-off run
 ============
 
 ``signoff run signoff/gpc.toml -j 8 --record`` on the final database and GDS
-above, started at 19:59 and still in its routing check when this record was
-written at 46 minutes; its verdict line and runs/signoff.csv were therefore
-not reached in this pass. The groups that had ended, in the tool's own lines:
+above, started at 19:59, was still in its routing check at 46 minutes and
+ended with the session. The same command on the same database, GDS and
+commit 4f63434, on six jobs (``-j 6 --record``), then ran to its end in
+1 h 9 min (the routing check ended last) and wrote runs/signoff.csv::
+
+    SIGNOFF FAIL gpc (not signed off): 23 passed; failed: routing, drc; open: lvs, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: bench_four_pass_cycles=3154 synth_cells=66973 die_area_um2=55576 core_area_um2=53529 cell_area_um2=14105 wire_length_um=7.5833e+05 power_mw=76.632 period_ns=0.893 setup_slack_ns=0.003296 hold_slack_ns=0.001274 timed_endpoints=88704 exceptions=2 excepted_endpoints=0
+
+The groups, in the tool's own words:
 
 =========== ============================ =========================================================
 check       result                       notes
@@ -102,13 +108,20 @@ power       PASS 3 of 3                  no glitch power; the SRAM's power is it
 ir          PASS 2 of 2                  VDD and VSS fed over their nine M9 pin shapes each
 electrical  FAIL 11 of 13                23 clock-gate enable pins over 320 ps slew at SS
 lvs         FAIL 6 of 7                  1,518 shorts, VDD to VSS among them
-drc         FAIL 3 of 21                 M4.S.2 244, M4.AUX.3 158, M4.S.1 154, M5.S.2 34 and more
-routing     not ended
+drc         FAIL 3 of 21                 M4.S.2 244, M4.AUX.3 158, M4.S.1 154, V4.S.1-2-3 112, M5.S.2 34
+                                         and 13 rules more, in 112 of the die's 560 windows
+routing     FAIL 4 of 40                 the router's markers again, in 36 rules: Lef58CutSpacingTable
+                                         V3 746 and V4 482, Cut_Short V2 104 and more
+levels      N/A                          no hardened block below this one
+goals       OPEN 0 of 1                  four-pass cycles 3,154, against the locked 2,900
 =========== ============================ =========================================================
 
-The electrical, LVS and DRC misses, and the routing check's, come from the
-route that stopped after its first iteration; each is a row in
-signoff/pending.
+The electrical, LVS, DRC and routing misses all come from the route that
+stopped after its first iteration. The rows of signoff/pending named in this
+run cover the electrical, LVS and twelve of the DRC rules; the six further
+DRC rules and the 36 routing items had no row, so the verdict is FAIL rather
+than OPEN. They are not added for this database, which the next pass (a
+placement for routability and a complete detailed route) replaces.
 
 Own checks
 ==========
