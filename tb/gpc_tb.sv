@@ -351,7 +351,8 @@ module gpc_tb;
           in_frame = 1'b1;
           tiles = 0;
           entry.range_start = range_start;
-          entry.own_config = config_at == index - 1;
+          // The first set loaded starts at beat 0, where an unset config_at of -1 would match a header
+          entry.own_config = config_at >= first_beat && config_at == index - 1;
           entry.first = entry.own_config ? index - 1 : index;
           entry.header = index;
           entry.config_word = config_word;
