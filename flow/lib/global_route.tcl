@@ -23,6 +23,22 @@ set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 
+# Clock gate outputs
+# The tree builder leaves its double-spacing rule on the net of every gate it built a tree under, and after the
+# clock stage each gate drives its registers directly. Held to that rule at 16 register clock pins apiece, these
+# nets took part in 44% of the first route's 40,381 reported markers (M2 and M3 spacing and shorts beside the
+# clock pins). The trunk and the tree's upper nets keep their rules.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getMTerm] getMaster] getName]]} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "Default routing rule restored on $cleared clock gate outputs"
+
 report_step "Global route"
 pin_access
 global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100 -verbose
