@@ -79,3 +79,23 @@ Area is the standard-cell area without the banks.
      - 50,383 router markers
      - 26,686 (global route, after repair)
      - :doc:`first_pass`
+   * - second pass, placement for routability
+     - 2c6d5fd
+     - detailed route (first iteration only, stopped)
+     - +2.2 (global route)
+     - 0
+     - +7.9 (FF, global route)
+     - 0
+     - 44,391 router markers after iteration 0
+     - 26,693 (global route, after repair)
+     - :doc:`second_pass`
+   * - second pass, clock gate outputs on the default rule
+     - f763c84
+     - detailed route to no marker, ECO
+     - -0.3 (extracted, before ECO)
+     - -0.3
+     - -5.9 (FF, extracted, before ECO)
+     - 0
+     - 0 router markers
+     - 26,702 (routed)
+     - :doc:`second_pass`

@@ -26,7 +26,7 @@ The picture is the final GDS of the first full pass (runs/first_pass.rst), drawn
 | insertion delay at SS | at most 350 ps | 217.9 to 326.8 ps, SRAM clock pins included, extracted | own check, runs/first_pass.rst |
 | hold at FF | met | signoff: met; own check +11.7 ps at the SRAM inputs, +1.3 ps at the scan inputs, 8,824 hold buffers | runs/first_pass.rst |
 | bank-to-engine | recorded | worst cycle 4, +110.6 ps, 6.3% wire | own check, runs/first_pass.rst |
-| routing | no overflow, no DRC | global route: no overflow; detailed route stopped after one iteration with 50,383 markers; DRC 18 of 21 rule items fail, LVS 1,518 shorts (missed) | runs/first_pass.rst |
+| routing | no overflow, no DRC | first pass: detailed route stopped after one iteration with 50,383 markers, DRC 18 of 21 rule items fail, LVS 1,518 shorts (missed); second pass: no overflow, 0 router markers | runs/first_pass.rst, runs/second_pass.rst |
 | static IR drop | at most 2% per rail | signoff ir: pass | runs/first_pass.rst |
 | bench against the model | bit-exact | 10 of 10 runs pass; gate level 20 of 20 | `make bench`, runs/first_pass.rst |
 | coverage | 90% lines and branches | 100% and 100% | `make ci` |
@@ -79,9 +79,12 @@ build/ is a scratch folder and is never committed.
 
 ## Closed and open
 
-The RTL is frozen with its outline (doc/spec.rst, RTL freeze). The first full
-pass reached a routed database and GDS and ran `signoff run` on them; its
-record is runs/first_pass.rst. Closed there:
+The RTL is frozen with its outline (doc/spec.rst, RTL freeze). Two passes
+have run through the back end.
+
+The first full pass (runs/first_pass.rst) reached a routed database and GDS,
+and `signoff run` ran whole on them to its verdict (SIGNOFF FAIL, runs/signoff.csv).
+Closed there:
 
 - The testbench matches the model bit for bit in all ten runs, on RTL and on
   the synthesized and final netlists; coverage, mutants, equivalence, RTL
@@ -94,28 +97,31 @@ record is runs/first_pass.rst. Closed there:
   the SLVT share, FF hold at the SRAM inputs and in shift, and the
   bank-to-engine report. Each back-end own check rejects a bad database
   (`make check-bad-inputs`).
+- The hand-off views (`make views`: LEF, netlist, Liberty at SS, TT and FF,
+  each written with its corner alone loaded, SPEF and the SDC of both modes)
+  were built from its final database.
+
+That pass's route stopped after one iteration with 50,383 markers, so its
+routing, DRC and LVS checks failed. The second pass (runs/second_pass.rst)
+found the two causes: cells packed beside the banks' pin edges and at the
+core's centre, now placed with bins capped at half and a site of padding, and
+a double-spacing rule that the tree builder had left on the outputs of 1,195
+clock gates, now cleared before global routing. Its detailed route converges
+to no marker in seven iterations and 53 minutes.
 
 Open (signoff/pending):
 
 - The locked four-pass goal of 2,900 cycles is the two-engine bound. With the
   one engine that the trial synthesis chose the frame takes 3,154 cycles,
   inside the requirements' one-engine bound of 3,950.
-- Detailed routing is crowded on M2 and M3: its first iteration took over an
-  hour and left 50,383 markers, beside the many-pinned selection cells at the
-  core's centre and along the banks' pin edges, and a full route does not
-  finish in a working session. This pass routes one iteration
-  (flow/gpc/route.tcl), so DRC (18 of 21 rule items), LVS (1,518 shorts) and
-  signoff's routing check miss, and the ECO stage skipped its repair, which
-  leaves 23 clock-gate enables over the 320 ps slew limit. Global placement
-  ran timing-driven only; the next pass spreads the many-pinned cells.
-- The whole `signoff run` was still in its routing check when this pass
-  landed, so its verdict line and runs/signoff.csv were not reached.
-- The hand-off views were not built in this pass.
-- The utilization check crashed on the routed database in the own-check run;
-  it is fixed and passes when run alone, but the runner's summary of this
-  pass shows the failure.
-- Five mutants survive (listed in runs/first_pass.rst); the bars are met,
-  and better tests for them are still to be written.
+- The second pass's ECO round (435 hold buffers at the bank inputs after
+  extraction), its GDS, views and the whole `signoff run` on them were still
+  running when this README was written. Until that run lands, the rows of
+  signoff/pending and the figures above are the first pass's.
+- Five mutants survive. Each was run by hand against the unmutated block in
+  lock step, and none changes a port behaviour that the specification
+  defines (runs/mutant_survivors.rst), so they stay listed survivors.
 
 The figures come from commit 2a78497 (RTL) with the flow of commit 6fe8971
-for the routed database, and of the commits named in each record in runs/.
+for the first pass's routed database, and of the commits named in each
+record in runs/.
