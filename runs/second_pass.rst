@@ -90,3 +90,30 @@ The routed database has no router marker (flow/gpc/route.tcl now lets the
 router run to its own end). Its peak memory of 38 GB leaves no room for a
 second route or a whole signoff run beside it on this machine: the first try
 of this route was stopped by the kernel with signoff running alongside.
+
+ECO round and final database
+============================
+
+Extraction of the routed database (flow/lib/extract.tcl) and the ECO stage
+(flow/gpc/eco.tcl)::
+
+    Routed block: setup -0.3 ps at SS, hold -5.9 ps at FF, 7 slew, capacitance or fanout violations
+
+One repair round followed: 4 buffers on 2 nets for slew, one cell swapped to a
+faster threshold for the setup miss, and 435 hold buffers, most at the bank
+inputs (the worst at u_bank_1's addr_in[5]). Legalization moved 440 cells by
+at most 2.8 um, and 429 nets were routed again. The router's incremental run
+went over the whole block, on eight threads, in 36 minutes (434, 38, 28, 1,
+1 and 0 markers over its iterations), with a peak of 41 GB. The stage's own
+figures after it are on estimated parasitics and are not used; the extracted
+figures are signoff's.
+
+An earlier start of the ECO stage read the first pass's SPEF: the SPEF rule
+depends on the routed database's date, and ``make -o`` on that database had
+kept the old file, so the stage saw -375 ps of setup and 985 slew misses on
+the wrong parasitics. It was stopped in its repair and started again after a
+fresh extraction; nothing from it was kept.
+
+The final database has 79,168 cells (8,723 hold buffers, SLVT 5.05%) at a
+utilization of 49.97%. ``make finish gds views`` wrote the DEF, netlist,
+SPEF, GDS and layout picture (runs/gpc_layout.png) and the hand-off views.
