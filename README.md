@@ -11,7 +11,7 @@ the trial synthesis.
 
 ![layout](runs/gpc_layout.png)
 
-The picture is the final GDS of the first full pass (runs/first_pass.rst), drawn by flow/report/layout_picture.py with M3 to M7 over the cells: banks in the two edge columns with their pin edges facing the core, the ports in the middle of the west and east edges. Its route carries the detailed router's first-iteration markers.
+The picture is the final GDS of the second pass (runs/second_pass.rst), drawn by flow/report/layout_picture.py with M3 to M7 over the cells: banks in the two edge columns with their pin edges facing the core, the ports in the middle of the west and east edges. Its route has no router marker.
 
 **The block is not signed off.** The figures below come from the runs named in the table; what is closed and what is open is listed after the table.
 
