@@ -91,11 +91,11 @@ Area is the standard-cell area without the banks.
      - :doc:`second_pass`
    * - second pass, clock gate outputs on the default rule
      - f763c84
-     - detailed route to no marker, ECO
-     - -0.3 (extracted, before ECO)
-     - -0.3
-     - -5.9 (FF, extracted, before ECO)
+     - detailed route to no marker, ECO, GDS, signoff run
+     - +4.3 (signoff, extracted; -0.3 before the ECO)
      - 0
-     - 0 router markers
+     - +8.2 (signoff, extracted; -5.9 before the ECO)
+     - 0
+     - 0 router markers; no DRC rule fails
      - 26,702 (routed)
      - :doc:`second_pass`

@@ -117,3 +117,62 @@ fresh extraction; nothing from it was kept.
 The final database has 79,168 cells (8,723 hold buffers, SLVT 5.05%) at a
 utilization of 49.97%. ``make finish gds views`` wrote the DEF, netlist,
 SPEF, GDS and layout picture (runs/gpc_layout.png) and the hand-off views.
+
+Sign-off run
+============
+
+``signoff run signoff/gpc.toml -j 8 --record`` on the final database and GDS
+above (commit f1f7a4a), 45 minutes, wrote runs/signoff.csv::
+
+    SIGNOFF FAIL gpc (not signed off): 23 passed; failed: drc, lvs, clocks, electrical; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: bench_four_pass_cycles=3154 synth_cells=66973 die_area_um2=55576 core_area_um2=53529 cell_area_um2=14165 wire_length_um=8.1979e+05 power_mw=76.746 period_ns=0.893 setup_slack_ns=0.004282 hold_slack_ns=0.008219 timed_endpoints=88704 exceptions=2 excepted_endpoints=0
+
+=========== ============================ =========================================================
+check       first pass                   second pass
+=========== ============================ =========================================================
+routing     FAIL 4 of 40                 PASS 6 of 6
+drc         FAIL 3 of 21                 no rule fails; the twelve rows of the first pass were
+                                         left in signoff/pending and fail as stale
+lvs         FAIL 6 of 7 (1,518 shorts)   no short; the stale pending row fails
+electrical  FAIL 11 of 13 (23 slews)     no slew, capacitance or fanout miss; two stale rows fail
+clocks      PASS 10 of 10                FAIL 8 of 10: 116 register clock pins over the 60 ps
+                                         clock slew limit at TT, worst 72.95 ps, in both modes
+slack       PASS 36 of 36                PASS 36 of 36 (setup +4.3 ps, hold +8.2 ps)
+goals       OPEN 0 of 1                  OPEN 0 of 1 (four-pass cycles 3,154)
+=========== ============================ =========================================================
+
+The DRC deck ran, as in the first pass, on 112 of the die's 560 windows
+drawn by the tool, so the rest of the die was not checked by it; 55,556
+markers in 15 rules that stock blocks also break are not judged. Every other
+group passed as in the first pass. The stale rows of
+signoff/pending are removed, and the clock slew miss has a row of its own.
+
+The clock slew miss is new. The worst pin is a register of
+g_new_mark[1].g_codeword[0].g_col_write, whose gate copy u_icg_copy_3
+(ICGx8DC) drives 16 registers spread over 28 x 77 um. The clock stage splits
+each gate's registers in halves by location down to 16 a copy, which bounds
+their number but not their spread, and this pass's placement spreads them
+further; with the double-spacing rule gone, the net's coupling is also
+higher. Splitting by diameter as well as count, or a stronger drive on the
+widest copies, is the next change.
+
+Own checks
+==========
+
+``make own-checks`` on the final database and its SPEF: all passed.
+
+==================== ======= ==============================================================
+check                result  figure
+==================== ======= ==============================================================
+reset (four-state)   PASS    outputs known after a 4-edge reset, tready on edge 7
+scan shift           PASS    16 chains of 1,279 to 1,280 flip-flops on the final netlist
+insertion delay      PASS    217.3 to 330.0 ps at SS, 175.8 to 267.0 ps at TT, 153.2 to
+                             235.3 ps at FF, in both modes, SRAM clock pins included
+utilization          PASS    45.92% at global placement, die 199.26 x 278.91 um
+SLVT share           PASS    5.05% of cells (3,998 of 79,168), no flip-flop
+FF hold, func        PASS    worst +9.8 ps at u_bank_1's addr_in[5], 0 of 2,112 failing
+FF hold, shift       PASS    worst +8.2 ps at a scan input, 0 of 20,465 failing;
+                             8,723 hold buffers
+bank-to-engine       PASS    cycles 1 to 4: +396.6, +592.7, +536.2, +110.0 ps at SS,
+                             wire share 1.2%, 0.8%, 3.2%, 7.0%; worst cycle 4
+==================== ======= ==============================================================
