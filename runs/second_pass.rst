@@ -176,3 +176,19 @@ FF hold, shift       PASS    worst +8.2 ps at a scan input, 0 of 20,465 failing;
 bank-to-engine       PASS    cycles 1 to 4: +396.6, +592.7, +536.2, +110.0 ps at SS,
                              wire share 1.2%, 0.8%, 3.2%, 7.0%; worst cycle 4
 ==================== ======= ==============================================================
+
+With the stale rows removed and the clock slew rows added,
+``signoff run signoff/gpc.toml -j 8 --only clocks,lvs,electrical,drc,goals``
+on the same GDS (its own output folder, 23 minutes)::
+
+    PASS  lvs          7 of 7 items passed, 338 s
+    PASS  electrical   13 of 13 items passed, 874 s
+    PASS  drc          3 of 3 items passed, 1278 s
+    OPEN  clocks       8 of 10 items passed, 1363 s
+    OPEN  goals        0 of 1 items passed, 0 s
+    SIGNOFF PARTIAL gpc (not signed off): 3 passed; open: clocks, goals; not run: lock, design, bench, ...
+
+The goals group measured no four-pass figure, since the bench was left out of
+this partial run; the whole run above measured 3,154 cycles. No whole run has
+been made with the present pending list, so its verdict (OPEN, from the
+groups above) is inferred, not recorded.
