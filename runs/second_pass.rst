@@ -189,6 +189,8 @@ on the same GDS (its own output folder, 23 minutes)::
     SIGNOFF PARTIAL gpc (not signed off): 3 passed; open: clocks, goals; not run: lock, design, bench, ...
 
 The goals group measured no four-pass figure, since the bench was left out of
-this partial run; the whole run above measured 3,154 cycles. No whole run has
-been made with the present pending list, so its verdict (OPEN, from the
-groups above) is inferred, not recorded.
+this partial run. The whole run was then made again with the present pending
+list (``-j 8 --record``, 50 minutes, commit c16200f), and wrote the same
+figures to runs/signoff.csv::
+
+    SIGNOFF OPEN gpc (not signed off): 26 passed; open: clocks, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -117,9 +117,10 @@ Open (signoff/pending):
   lock step, and none changes a port behaviour that the specification
   defines (runs/mutant_survivors.rst), so they stay listed survivors.
 
-The whole run on the second pass reported SIGNOFF FAIL: besides the clock
-slew, only rows of signoff/pending left from the first pass failed, as
-stale. They are removed.
+The first whole run on the second pass reported SIGNOFF FAIL: besides the
+clock slew, only rows of signoff/pending left from the first pass failed, as
+stale. With them removed, the whole run again gave
+`SIGNOFF OPEN gpc (not signed off): 26 passed; open: clocks, goals`.
 
 The figures come from commit 2a78497 (RTL) with the flow of commit f763c84
 and the ECO of the second pass (runs/second_pass.rst), and of the commits
