@@ -48,18 +48,6 @@ if {$markers > 0} {
   exit
 }
 
-# On the closure run's block the incremental route stopped twice with DRT-1231, on the SE pin of
-# u_engine_0.u_choose.flip_member_q[13], a cell that the repair neither moved nor crowded: after 225 rerouted nets
-# and again after 3, each time some 15 minutes into its first iteration over the whole block. The full route of
-# the same placement had ended without a marker. Until the incremental route runs on this block, the routed
-# database goes on unrepaired, and the violations above stand in signoff/pending.
-set incremental_route 0
-if {!$incremental_route} {
-  puts "No repair: the incremental route is off, and the routed database goes on as it is"
-  save_stage $::env(STAGE_DATABASE)
-  exit
-}
-
 # Pins of every net before the repair, and every cell's master and place
 set block [ord::get_db_block]
 proc net_pins {net} {
@@ -81,9 +69,12 @@ foreach inst [$block getInsts] {
 # wires are extracted, so hold is repaired to 0: at the margin the closure run's repair added 228 hold buffers and
 # rerouted 225 nets for a block that already met hold (+0.5 ps).
 set hold_margin_ps 0
+# Slew at SS is repaired a little below the limit, since the new buffers' wires are estimated until extraction
+set eco_slew_margin_pct 5
 report_step "Repair"
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin_pct
 repair_stage_timing
 set locked {}
 foreach inst [$block getInsts] {
@@ -123,9 +114,57 @@ foreach net [$block getNets] {
 puts "Nets to route again: $rerouted"
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
+# The incremental route can stop with DRT-1231 (a pin without access point) on the pin of a cell that the repair
+# neither moved nor crowded: on the closure run's block it stopped so twice on the same scan enable pin, some 15
+# minutes into its first iteration. The net of such a pin loses its wires as well, keeping its guides, and the route
+# starts again. The pins are kept in a file, so that an attempt in a new session (flow/make/back_end.mk) takes off
+# the wires of every pin that an earlier one stopped on, before its first route.
+set access_file $::env(ECO_ACCESS_PINS)
+proc pin_net {pin} {
+  set block [ord::get_db_block]
+  set cut [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+  if {$inst eq "NULL"} {
+    error "DRT-1231 names $pin, whose instance is not in the block"
+  }
+  return [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+}
+proc take_off_wires {pins} {
+  foreach pin $pins {
+    set net [pin_net $pin]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "Wires taken off [$net getName], the net of $pin"
+    }
+  }
+}
+set access_pins {}
+if {[file exists $access_file]} {
+  set access_pins [split [string trim [read [set f [open $access_file]]]] "\n"]
+  close $f
+}
+take_off_wires $access_pins
+
 report_step "Detailed route"
 set_stage_routing_layers
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+set attempts_left 4
+while 1 {
+  set route_log $reports/route_attempt_[expr {5 - $attempts_left}].log
+  if {![catch {tee -file $route_log {detailed_route -output_drc $reports/route_drc.rpt -verbose 1}} message]} {
+    break
+  }
+  set stopped [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read [set f [open $route_log]]]]
+  close $f
+  if {$message ne "DRT-1231" || ![llength $stopped] || [incr attempts_left -1] == 0} {
+    error "The ECO's detailed route stopped: $message"
+  }
+  set new_pins [lmap {- pin} $stopped {set pin}]
+  set f [open $access_file a]
+  puts $f [join $new_pins "\n"]
+  close $f
+  puts "The route stopped with DRT-1231 on $new_pins: their nets lose their wires, and the route starts again"
+  take_off_wires $new_pins
+}
 puts "Router violations: [detailed_route_num_drvs]"
 filler_placement $fill_cells
 check_placement

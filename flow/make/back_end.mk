@@ -88,10 +88,16 @@ $(ROUTED_SPEF): $(ROUTED_DATABASE) flow/lib/extract.tcl
 	DATABASE=$(ROUTED_DATABASE) SPEF=$@ $(OPENROAD) flow/lib/extract.tcl > $(@D)/extract.log
 
 # Repair round on extracted timing
+# A session that stops (the router's DRT-1231 can leave it unable to route again) is followed by a new one, three
+# at most, which takes the wires off the nets of every pin listed in access_pins.txt by the ones before.
 $(ECO_DATABASE): $(BUILD)/eco/inputs.sha256
-	ROUTED_DATABASE=$(ROUTED_DATABASE) ROUTED_SPEF=$(ROUTED_SPEF) ROUTER_FIGURES=$(ROUTER_FIGURES) \
-	  STAGE_REPORTS=$(@D)/reports STAGE_DATABASE=$@ \
-	  $(OPENROAD) $(FLOW_BLOCK_DIR)/eco.tcl > $(@D)/eco.log
+	rm -f $(@D)/access_pins.txt $(@D)/eco_*.log
+	for session in 1 2 3; do \
+	  ROUTED_DATABASE=$(ROUTED_DATABASE) ROUTED_SPEF=$(ROUTED_SPEF) ROUTER_FIGURES=$(ROUTER_FIGURES) \
+	    STAGE_REPORTS=$(@D)/reports STAGE_DATABASE=$@ ECO_ACCESS_PINS=$(@D)/access_pins.txt \
+	    $(OPENROAD) $(FLOW_BLOCK_DIR)/eco.tcl > $(@D)/eco_$$session.log && { cp $(@D)/eco_$$session.log $(@D)/eco.log; exit 0; }; \
+	  grep -q 'DRT-1231' $(@D)/eco_$$session.log || exit 1; \
+	done; exit 1
 
 # Final database, DEF and netlist
 $(FINAL_DATABASE): $(BUILD)/final/inputs.sha256
