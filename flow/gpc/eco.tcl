@@ -24,15 +24,10 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
   [sta::max_fanout_violation_count]}]
 puts [format "Routed block: setup %.1f ps at SS, hold %.1f ps at FF, %d slew, capacitance or fanout violations" \
   $setup_slack $hold_slack $electrical]
-if {$setup_slack >= 0 && $hold_slack >= 0 && !$electrical} {
-  puts "Nothing to repair"
-  save_stage $::env(STAGE_DATABASE)
-  exit
-}
 
-# A repair reroutes the nets that it touches, which is only worth it on a route without markers: on one with markers
-# the router reworks their regions anyway, so the database goes on unchanged and the figures above stand as the
-# route's.
+# A repair or a finding's fix reroutes the nets that it touches, which is only worth it on a route without markers:
+# on one with markers the router reworks their regions anyway, so the database goes on unchanged and the figures
+# above stand as the route's.
 set markers ""
 set figures [open $::env(ROUTER_FIGURES)]
 foreach line [split [read $figures] "\n"] {
@@ -43,12 +38,12 @@ if {$markers eq ""} {
   error "$::env(ROUTER_FIGURES) gives no count of router markers"
 }
 if {$markers > 0} {
-  puts "The route left $markers router markers: no timing repair on it"
+  puts "The route left $markers router markers: no repair on it"
   save_stage $::env(STAGE_DATABASE)
   exit
 }
 
-# Pins of every net before the repair, and every cell's master and place
+# Pins of every net before the ECO, and every cell's master, place and orientation
 set block [ord::get_db_block]
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
@@ -60,8 +55,61 @@ foreach net [$block getNets] {
 }
 set cells {}
 foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+
+# Cells mirrored at the sign-off run's findings
+# Two findings of the whole sign-off run on the closure run's route (which this flow repeats exactly at its thread
+# counts) come from where the router reaches a clock gate's pin, and routing the net again on the same pin access
+# would draw them again. Each entry names the cell, the place in um and the finding. The cell is mirrored in its row
+# (the footprint stays, the pins move to the other end) and the nets on it lose their wires and are routed again, but
+# only while the place lies within the cell's box widened by 1 um, so that an entry left over from another route
+# touches nothing.
+set findings {
+  {u_network.g_row_stage[2].g_lane[7].u_gate.u_icg_copy_15 132.200 56.445 {M4 spacing and end-of-line
+    keep-out between net5876 and a VDD via stack (M4.S.1 in the deck): the ENA pin lies under the M2 to M5 stack
+    of the supply strap at x 132.25, the route reaches it from the left, and the router's patch ends its M4 wire
+    1 nm over the stack's pad and 6 nm below it}}
+  {u_network.g_col_first[5].u_gate.u_icg_copy_4 147.63 177.83 {V1 corner-to-corner spacing (V1.S.2 in the
+    deck) between the router's V1 on the CLK pin's M1 at (147.645, 177.849) and the cell's own V1 under the pin's
+    M2, 18 nm apart; the router's check does not know the rule}}
+}
+set units [$block getDbUnitsPerMicron]
+set mirror {R0 MY MY R0 MX R180 R180 MX}
+set mirrored {}
+foreach finding $findings {
+  lassign $finding name x y why
+  # The database escapes the brackets of flattened names
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    puts "Finding at ($x, $y): no cell $name here, nothing done"
+    continue
+  }
+  set box [$inst getBBox]
+  set px [expr {round($x * $units)}]
+  set py [expr {round($y * $units)}]
+  if {$px < [$box xMin] - $units || $px > [$box xMax] + $units ||
+      $py < [$box yMin] - $units || $py > [$box yMax] + $units} {
+    puts "Finding at ($x, $y): the place is outside $name, nothing done"
+    continue
+  }
+  set before_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set orient [$inst getOrient]
+  $inst setLocationOrient [dict get $mirror $orient]
+  set box [$inst getBBox]
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne $before_box} {
+    error "$name moved when mirrored: $before_box to [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+  puts "Finding at ($x, $y): $name mirrored from $orient to [$inst getOrient]"
+  lappend mirrored $name
+}
+
+if {$setup_slack >= 0 && $hold_slack >= 0 && !$electrical && ![llength $mirrored]} {
+  puts "Nothing to repair"
+  save_stage $::env(STAGE_DATABASE)
+  exit
+}
+
 
 # Repair round
 # Only new and resized cells may move, so unchanged cells are locked through legalization and set free after it.
@@ -100,7 +148,7 @@ foreach net [$block getNets] {
   if {!$changed} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[lindex [dict get $cells [$inst getName]] 1] ne [$inst getLocation]} {
+      if {[dict get $cells [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
         set changed 1
         break
       }
@@ -125,12 +173,13 @@ proc pin_net {pin} {
   set cut [string last / $pin]
   set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
   if {$inst eq "NULL"} {
-    error "DRT-1231 names $pin, whose instance is not in the block"
+    puts "No instance of the pin $pin here, nothing done"
+    return NULL
   }
   return [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
 }
 proc take_off_wires {pins} {
-  foreach pin $pins {
+  foreach pin [lsort -unique $pins] {
     set net [pin_net $pin]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -138,9 +187,13 @@ proc take_off_wires {pins} {
     }
   }
 }
-set access_pins {}
+# On the closure run's route (which this flow repeats exactly at its thread counts) the ECO's route stopped on this
+# pin in every attempt: twice in the closure run, and once more when the route was first made to start again, some
+# 20 minutes into its first iteration. Its net loses its wires before the first route, which saves that attempt.
+set access_findings {u_engine_0.u_choose.flip_member_q[13]$_DFF_P_/SE}
+set access_pins [lmap pin $access_findings {string map {[ \\[ ] \\]} $pin}]
 if {[file exists $access_file]} {
-  set access_pins [split [string trim [read [set f [open $access_file]]]] "\n"]
+  lappend access_pins {*}[split [string trim [read [set f [open $access_file]]]] "\n"]
   close $f
 }
 take_off_wires $access_pins

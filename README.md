@@ -112,12 +112,14 @@ on the global placement database. The function half takes about 10 minutes
 at `-j 4`. In the clean clone of the closure run, at eight threads, the flow
 half's stages took 3.7 minutes (synthesis), 0.5 (floorplan) and 15.0 (global
 placement), and the early run took 3.1 minutes at `-j 4`, so the flow half
-sets CI's time at about 23 minutes against an aim of 20; the last CI run
-took 1,436 s in all. The flow half now runs at 11 threads (`CI_FLOW_CORES`),
-the cores that the function half leaves, and its early run at `-j 11`. Its
-time at that count has not been measured here yet. Global placement is
-most of it, and its timing- and routability-driven passes run largely on one
-thread, so the gain is expected to be small.
+sets CI's time. The last CI run at eight threads took 1,436 s in all. The
+flow half then went to 11 threads (`CI_FLOW_CORES`), the cores that the
+function half leaves, with its early run at `-j 11`; the next CI run, on the
+closure run's records, took 1,491 s in all, so the extra threads gained
+nothing: global placement is most of the flow half, and its timing- and
+routability-driven passes run largely on one thread. CI stays at about 25
+minutes against the aim of 20, and no cut that keeps what it checks has been
+found.
 `make check-reset` and `make check-scan` run the project's own reset and scan
 simulations (about 5 and 7 minutes), `make own-checks` runs every own check
 on the final block (flow/check/own_checks.sh), and `make check-bad-inputs`
