@@ -203,7 +203,8 @@ set_stage_routing_layers
 set attempts_left 4
 while 1 {
   set route_log $reports/route_attempt_[expr {5 - $attempts_left}].log
-  if {![catch {tee -file $route_log {detailed_route -output_drc $reports/route_drc.rpt -verbose 1}} message]} {
+  # tee runs the command as given, without substitution
+  if {![catch {tee -file $route_log [list detailed_route -output_drc $reports/route_drc.rpt -verbose 1]} message]} {
     break
   }
   set stopped [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read [set f [open $route_log]]]]

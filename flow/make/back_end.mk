@@ -188,9 +188,12 @@ own-checks: $(FINAL_DATABASE) $(FINAL_SPEF) $(FINAL_NETLIST) $(TREE_SCAN_CHAIN_F
 	  SCAN_CHAIN_FILE=$(TREE_SCAN_CHAIN_FILE) flow/check/own_checks.sh
 
 # Sign-off from a clean checkout: the block to GDS and its views, the signoff command, which records its figures in
-# runs/signoff.csv, and the own checks. Both run to the end, and make fails if either failed.
+# runs/signoff.csv, and the own checks beside it (their log is build/own_checks.log). Both run to the end, and make
+# fails if either failed.
 signoff: $(FINAL_GDS) $(LAYOUT_PICTURE) $(VIEW_FILES)
 	status=0; \
+	  ( $(call TIMED_AS,own-checks) $(MAKE) own-checks > $(BUILD)/own_checks.log 2>&1 ) & checks=$$!; \
 	  $(call TIMED_AS,signoff-run) signoff run signoff/$(BLOCK).toml -j $(NUM_CORES) --record || status=1; \
-	  $(call TIMED_AS,own-checks) $(MAKE) own-checks || status=1; \
+	  wait $$checks || status=1; \
+	  cat $(BUILD)/own_checks.log; \
 	  exit $$status
