@@ -72,7 +72,8 @@ set findings {
     1 nm over the stack's pad and 6 nm below it}}
   {u_network.g_col_first[5].u_gate.u_icg_copy_4 147.63 177.83 {V1 corner-to-corner spacing (V1.S.2 in the
     deck) between the router's V1 on the CLK pin's M1 at (147.645, 177.849) and the cell's own V1 under the pin's
-    M2, 18 nm apart; the router's check does not know the rule}}
+    M2, 18 nm apart; the router's check does not know the rule. Mirrored, the cell still has a V1 there, since the
+    pin's V1s lie near both ends of the cell, and the final run's deck found the same marker}}
 }
 set units [$block getDbUnitsPerMicron]
 set mirror {R0 MY MY R0 MX R180 R180 MX}

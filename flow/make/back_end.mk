@@ -188,7 +188,7 @@ own-checks: $(FINAL_DATABASE) $(FINAL_SPEF) $(FINAL_NETLIST) $(TREE_SCAN_CHAIN_F
 	  SCAN_CHAIN_FILE=$(TREE_SCAN_CHAIN_FILE) flow/check/own_checks.sh
 
 # Sign-off from a clean checkout: the block to GDS and its views, the signoff command, which records its figures in
-# runs/signoff.csv, and the own checks beside it (their log is build/own_checks.log). Both run to the end, and make
+# runs/signoff.csv, and the own checks beside it (their log is build/gpc/own_checks.log). Both run to the end, and make
 # fails if either failed.
 signoff: $(FINAL_GDS) $(LAYOUT_PICTURE) $(VIEW_FILES)
 	status=0; \
