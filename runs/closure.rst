@@ -82,7 +82,16 @@ Slew at SS and the M4 spacing, in both the routing check and the deck, now
 pass and fail only as pending rows with nothing under them. The misses left
 are hold at FF on rst_n, -0.6 ps in both modes, and the V1 corner spacing at
 (147.63, 177.83). signoff/pending now holds those two and nothing else
-(commit 08b85a9).
+(commit 08b85a9). With it, ``signoff run signoff/gpc.toml --only
+slack,electrical,drc -j 8`` on the same files (its own output folder, 19:22
+to 19:43 UTC) gave::
+
+    PASS  electrical   13 of 13 items passed, 943 s
+    OPEN  slack        34 of 36 items passed, 946 s
+    OPEN  drc          3 of 4 items passed, 1196 s
+    SIGNOFF PARTIAL gpc (not signed off): 1 passed; open: drc, slack; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, lvs, corners, parasitics
+
+A whole run with the new pending list was not made.
 
 
 ECO
