@@ -33,7 +33,6 @@ vias with no router marker.
 The whole signoff run (``signoff run signoff/gpc.toml -j 8 --record``)
 gave::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  size         2 of 2 items passed, 50 s
@@ -91,7 +90,9 @@ to 19:43 UTC) gave::
     OPEN  drc          3 of 4 items passed, 1196 s
     SIGNOFF PARTIAL gpc (not signed off): 1 passed; open: drc, slack; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, lvs, corners, parasitics
 
-A whole run with the new pending list was not made.
+A whole run with the new pending list was not made. ``lock`` reads N/A in
+the whole run, since the clone has no lock folder beside it (its line is
+left out above).
 
 
 ECO
