@@ -58,28 +58,35 @@ foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Cells mirrored at the sign-off run's findings
+# Cells moved at the sign-off run's findings
 # Two findings of the whole sign-off run on the closure run's route (which this flow repeats exactly at its thread
 # counts) come from where the router reaches a clock gate's pin, and routing the net again on the same pin access
-# would draw them again. Each entry names the cell, the place in um and the finding. The cell is mirrored in its row
-# (the footprint stays, the pins move to the other end) and the nets on it lose their wires and are routed again, but
-# only while the place lies within the cell's box widened by 1 um, so that an entry left over from another route
-# touches nothing.
+# would draw them again. Each entry names the cell, the place in um, the move and the finding. A move is either
+# 'mirror' (the cell is mirrored in its row: the footprint stays, the pins move to the other end) or 'shift N' (the
+# cell moves N sites along its row, into free space once the fillers are out). The nets on a moved cell lose their
+# wires and are routed again. An entry acts only while the place lies within the cell's box widened by 1 um, so that
+# an entry left over from another route touches nothing.
 set findings {
-  {u_network.g_row_stage[2].g_lane[7].u_gate.u_icg_copy_15 132.200 56.445 {M4 spacing and end-of-line
+  {u_network.g_row_stage[2].g_lane[7].u_gate.u_icg_copy_15 132.200 56.445 mirror {M4 spacing and end-of-line
     keep-out between net5876 and a VDD via stack (M4.S.1 in the deck): the ENA pin lies under the M2 to M5 stack
     of the supply strap at x 132.25, the route reaches it from the left, and the router's patch ends its M4 wire
-    1 nm over the stack's pad and 6 nm below it}}
-  {u_network.g_col_first[5].u_gate.u_icg_copy_4 147.63 177.83 {V1 corner-to-corner spacing (V1.S.2 in the
-    deck) between the router's V1 on the CLK pin's M1 at (147.645, 177.849) and the cell's own V1 under the pin's
-    M2, 18 nm apart; the router's check does not know the rule. Mirrored, the cell still has a V1 there, since the
-    pin's V1s lie near both ends of the cell, and the final run's deck found the same marker}}
+    1 nm over the stack's pad and 6 nm below it. Mirrored, the final run's deck found nothing there}}
+  {u_network.g_col_first[5].u_gate.u_icg_copy_4 147.63 177.83 {shift 1} {V1 corner-to-corner spacing (V1.S.2 in
+    the deck, 23 nm) between the router's V1 on the CLK pin's M1 stub (cell x 0.248 to 0.317, y 0.171 to 0.189)
+    and the cell's own V1 under the pin's M2 (x 0.248 to 0.266, y 0.144 to 0.162): the router's V1 sits on the M1
+    track at cell x 0.279, 4 nm clear in x and 18 nm in y, which the technology LEF's V1 spacing of 18 nm allows.
+    Mirroring left the same pair, since the pin's V1s lie near both ends of the cell. One site (54 nm, one and a
+    half M1 pitches) puts the M1 tracks at cell x 0.261 and 0.297 over the stub: a V1 at the first lies in
+    projection, 18 nm from the cell's V1 (V1.S.1 asks 18), and one at the second 22 nm clear in x (28 nm corner
+    to corner). The row has free sites on both sides of the cell}}
 }
 set units [$block getDbUnitsPerMicron]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set mirror {R0 MY MY R0 MX R180 R180 MX}
-set mirrored {}
+set moved {}
+set shifts {}
 foreach finding $findings {
-  lassign $finding name x y why
+  lassign $finding name x y move why
   # The database escapes the brackets of flattened names
   set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
   if {$inst eq "NULL"} {
@@ -94,18 +101,38 @@ foreach finding $findings {
     puts "Finding at ($x, $y): the place is outside $name, nothing done"
     continue
   }
-  set before_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  set orient [$inst getOrient]
-  $inst setLocationOrient [dict get $mirror $orient]
-  set box [$inst getBBox]
-  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne $before_box} {
-    error "$name moved when mirrored: $before_box to [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  switch -- [lindex $move 0] {
+    mirror {
+      set before_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set orient [$inst getOrient]
+      $inst setLocationOrient [dict get $mirror $orient]
+      set box [$inst getBBox]
+      if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne $before_box} {
+        error "$name moved when mirrored: $before_box to [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }
+      puts "Finding at ($x, $y): $name mirrored from $orient to [$inst getOrient]"
+    }
+    shift {
+      # Done once the fillers are out, below
+      dict set shifts $name [lindex $move 1]
+    }
+    default {
+      error "Finding at ($x, $y): unknown move $move"
+    }
   }
-  puts "Finding at ($x, $y): $name mirrored from $orient to [$inst getOrient]"
-  lappend mirrored $name
+  lappend moved $name
 }
 
-if {$setup_slack >= 0 && $hold_slack >= 0 && !$electrical && ![llength $mirrored]} {
+# Hold margin of the repair round
+# The earlier stages repair hold to a 10 ps margin that covers the step from estimated to extracted wires. Here the
+# wires are extracted, and at that margin the closure run's repair added 228 hold buffers and rerouted 225 nets for a
+# block that already met hold (+0.5 ps). At 0, the final run's ECO left hold at +0.5 ps and sign-off then read
+# -0.6 ps on rst_n to rst_n_q at FF: the ECO's route reworks wires of the register tree's trunk, which put that
+# register's clock 0.9 ps later and the input's reference register 0.2 ps earlier. The repair keeps 3 ps, about
+# three times that step.
+set hold_margin_ps 3
+
+if {$setup_slack >= 0 && $hold_slack >= $hold_margin_ps && !$electrical && ![llength $moved]} {
   puts "Nothing to repair"
   save_stage $::env(STAGE_DATABASE)
   exit
@@ -114,15 +141,28 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$electrical && ![llength $mirrored
 
 # Repair round
 # Only new and resized cells may move, so unchanged cells are locked through legalization and set free after it.
-# The earlier stages repair hold to a 10 ps margin that covers the step from estimated to extracted wires. Here the
-# wires are extracted, so hold is repaired to 0: at the margin the closure run's repair added 228 hold buffers and
-# rerouted 225 nets for a block that already met hold (+0.5 ps).
-set hold_margin_ps 0
 # Slew at SS is repaired a little below the limit, since the new buffers' wires are estimated until extraction
 set eco_slew_margin_pct 5
 report_step "Repair"
 remove_fillers
 global_route -start_incremental
+dict for {name sites} $shifts {
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  set from [$inst getLocation]
+  set x [expr {[lindex $from 0] + $sites * $site_width}]
+  set y [lindex $from 1]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [$other getPlacementStatus] eq "NONE"} continue
+    set box [$other getBBox]
+    if {[$box xMin] < $x + $width && [$box xMax] > $x && [$box yMin] < $y + $height && [$box yMax] > $y} {
+      error "$name cannot move $sites sites to ($x, $y): [$other getName] lies there"
+    }
+  }
+  $inst setLocation $x $y
+  puts "Finding: $name moved $sites sites along its row, from $from to [$inst getLocation]"
+}
 repair_design -slew_margin $eco_slew_margin_pct
 repair_stage_timing
 set locked {}
