@@ -6,9 +6,9 @@ These notes are for the SSD controller's top-level team, which places four
 copies of ``gpc`` beside the other engines of the ECC cluster. ``gpc`` is one
 flat block on one clock, ``clk``, at 893 ps in functional mode. The ports,
 stream formats and reset behaviour are in the Laatzen-GPC interface document,
-and the design itself is in the specification. The figures here are those of release 1.0, the closure run's block
-(runs/closure.rst), which is not signed off: the last section lists what is
-open.
+and the design itself is in the specification. The figures here are those of the signed-off block, the sign-off run's
+(runs/closure.rst, Sign-off run); the last section says how it was signed
+off and what its sign-off leaves out.
 
 Hand-off
 ========
@@ -99,14 +99,14 @@ on a double-width trunk to the tree at the centre of the core. Every register
 and every SRAM clock pin hangs on that one tree, and the banks are clocked
 about 40 ps ahead of their strip registers, so their clock pins show a lower
 latency than the flip-flops. Measured insertion delay on the final block with
-extracted parasitics, SRAM clock pins included (own check of the closure run, runs/closure.rst):
+extracted parasitics, SRAM clock pins included (own check of the sign-off run, runs/closure.rst):
 
 ====== ========================= =========================
 corner mode func                 mode shift
 ====== ========================= =========================
-SS     217.0 to 328.0 ps         217.0 to 328.0 ps
-TT     174.9 to 268.3 ps         174.9 to 268.3 ps
-FF     152.0 to 239.1 ps         152.0 to 239.1 ps
+SS     216.9 to 327.0 ps         216.9 to 327.0 ps
+TT     174.9 to 267.4 ps         174.9 to 267.4 ps
+FF     151.9 to 238.3 ps         151.9 to 238.3 ps
 ====== ========================= =========================
 
 Each timing model carries the clock tree path as min and max arcs at its
@@ -116,9 +116,9 @@ other engines on the same root:
 ====== ===================== =====================
 corner min (rise/fall, ps)   max (rise/fall, ps)
 ====== ===================== =====================
-SS     188.3 / 202.7         297.3 / 319.9
-TT     153.8 / 167.4         245.6 / 264.5
-FF     135.2 / 147.8         220.8 / 237.3
+SS     188.2 / 202.6         296.4 / 318.9
+TT     153.7 / 167.3         244.8 / 263.5
+FF     135.2 / 147.8         220.0 / 236.3
 ====== ===================== =====================
 
 The insertion delay budget is 350 ps at every corner and mode. Port budgets
@@ -193,33 +193,35 @@ full: the same pins and edges are timed again with every signal net cut to its
 pin load, and the wire delay is the difference between the two. The second is
 the one that answers whether wire rather than logic sets the period.
 
-At SS on the release database (runs/bank_to_engine.rst):
+At SS on the signed-off block's database (own check of the sign-off run,
+runs/closure.rst; runs/bank_to_engine.rst explains the report):
 
 ===== ============================================== ======= ======= ========= =========
 cycle path                                           slack   delay   wire      full wire
 ===== ============================================== ======= ======= ========= =========
-1     bank address register to SRAM address pins     +482.2  241.3   1.7%      7.4%
-2     SRAM read to capture register                  +594.2  249.3   3.8%      3.8%
-3     capture register to group buffer               +536.3  276.7   15.6%     55.0%
-4     network to engine input register               +136.0  663.5   8.9%      39.7%
+1     bank address register to SRAM address pins     +480.7  241.3   1.7%      7.4%
+2     SRAM read to capture register                  +594.3  249.3   3.8%      3.8%
+3     capture register to group buffer               +536.3  276.6   15.6%     55.0%
+4     network to engine input register               +137.1  663.5   8.9%      39.7%
 ===== ============================================== ======= ======= ========= =========
 
 Cycle 4 is the worst, and logic sets most of its delay. The group buffers sit
 in the network columns beside the banks rather than at the centre, so cycle 3
 is mostly wire and cycle 4 carries the wires to the engine.
 
-Not signed off
-==============
+Sign-off
+========
 
-The closure run's whole signoff run found three kinds of miss, each listed in
-signoff/pending with its figure:
+``make signoff`` from a clean checkout gave ``SIGNOFF PASS`` on this block,
+with every own check passing, and nothing is listed as open
+(runs/closure.rst, Sign-off run). What the sign-off leaves to the top:
 
-- Ten pins over the 320 ps slew limit at SS, worst 342.8 ps, in both modes.
-  TT and FF pass. Two are scan links made long by the order by clock net.
-- One M4 spacing pair, a wire of net5876 beside a VDD via stack at
-  (132.200, 56.445), flagged by signoff's routing check and by the DRC deck.
-- One V1 corner-to-corner spacing at (147.63, 177.83), from the DRC deck.
-
-The ECO that would repair them is written but cannot be routed, because the
-incremental detailed route stops with an access point error on this block.
-The DRC deck ran on 112 of the die's 560 windows.
+- The DRC deck ran on 112 of the die's 560 windows.
+- IR drop and power are judged with ideal supplies on the block's M9 pin
+  shapes; the top's bumps and its own drop come on top.
+- Hold at FF is +3.5 ps at the worst input (s_axis_tdata[178]) on the
+  ports' 0 ps minimum budgets, which count from the mean clock arrival at
+  the registers. A top whose launch runs earlier than that mean, or whose
+  own flat timing reads hold a few ps worse than the block alone, needs its
+  own margin there.
+- Every figure through an SRAM pin is an estimate (SRAM model, above).

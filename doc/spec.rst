@@ -292,8 +292,9 @@ M9 carry power.
 .. figure:: ../runs/gpc_units.png
    :width: 560
 
-   Placed cells of the final run's database coloured by unit (the same
-   placement as release 1.0), by flow/report/unit_picture.py, beside the routed picture
+   Placed cells of the signed-off block's database coloured by unit (the
+   same placement as release 1.0; the ECO moves only a few cells), by
+   flow/report/unit_picture.py, beside the routed picture
    runs/gpc_layout.png.
 
 The placer did not keep the network at the centre. Each bank's strip and the

@@ -113,7 +113,7 @@ not traced).
      - 0 router markers
      - 26,299 (routed)
      - :doc:`closure`
-   * - final run: scripted ECO (slew repair, two clock gates mirrored, DRT-1231 net rerouted)
+   * - second closure run: scripted ECO (slew repair, two clock gates mirrored, DRT-1231 net rerouted)
      - c235abc to the route, 5327dd1 and e89b3e8 from the ECO
      - ``make signoff`` from a clean clone: route, ECO, GDS, views, signoff run (FAIL: hold at FF -0.6 ps on rst_n, V1.S.2, and stale pending rows), own checks (pass)
      - +4.5 (signoff, extracted)
@@ -121,5 +121,15 @@ not traced).
      - -0.6 (FF, signoff, extracted)
      - 0
      - 0 router markers; signoff routing passes; DRC deck 1 marker (V1.S.2)
+     - 26,300 (routed)
+     - :doc:`closure`
+   * - sign-off run: ECO hold margin 3 ps, V1.S.2 clock gate moved one site
+     - 6902831 (stages), 9bad6b6 (signoff run)
+     - ``make signoff`` from a clean clone: route, ECO, GDS, views, signoff run (PASS), own checks (pass); ``signoff run --release`` from the main checkout on the same build
+     - +4.5 (signoff, extracted)
+     - 0
+     - +3.5 (FF, signoff, extracted)
+     - 0
+     - 0 router markers; signoff routing and DRC deck pass
      - 26,300 (routed)
      - :doc:`closure`

@@ -12,58 +12,53 @@ the trial synthesis.
 <img src="runs/gpc_layout.png" width="320" alt="routed layout"> <img src="runs/gpc_units.png" width="300" alt="cells by unit">
 
 The routed GDS (left, M3 to M7 over the cells) and the placed cells by unit
-(right) of the final run's block: banks in the two edge columns, the network
+(right) of the signed-off block: banks in the two edge columns, the network
 lanes in front of them, the engine at the centre, the ports in the middle of
 the west and east edges.
 
 ## Status
 
-**The block is not signed off.** The current block is the final run's
-(runs/closure.rst, Final run): `make signoff` from an empty build folder in a
-clean clone of commit c235abc, moved to commit 5327dd1 before its ECO stage
-(a change to flow/gpc/eco.tcl only), and started again at commit e89b3e8
-after its ECO session stopped on a report path, which reran only the ECO and
-what follows it. Its whole signoff run gave `SIGNOFF FAIL gpc (not signed
-off): 23 passed; failed: routing, drc, slack, electrical`. Routing and
-electrical failed only on pending rows that had nothing left under them, and
-drc on one such row and one marker. What is still missed, now the only rows
-of signoff/pending:
+**The block is signed off.** `make signoff` from an empty build folder in a
+clean clone of commit 6902831 (runs/closure.rst, Sign-off run) gave
+`SIGNOFF PASS gpc: 27 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults, record`, and every own check passed. During its
+detailed route the clone was moved to commit 9bad6b6, which only empties
+signoff/pending; no stage reads that file, and make was started once. lock
+reads N/A in the clone, which has no lock folder beside it; `signoff run
+--release` from the main checkout on the same build compares it
+(runs/closure.rst, Release run). signoff/pending is gone: nothing is listed
+as open.
 
-- `slack:hold/func/FF` and `hold/shift/FF`: -0.6 ps from rst_n to its first
-  register, on the port's 0 ps minimum budget. Before the ECO it was
-  +0.5 ps. The ECO repaired hold to 0 ps on the extracted wires, and its
-  route then reworked wires of the register tree's trunk, which put the
-  capture clock 0.9 ps later.
-- `drc:rule/V1.S.2`: one V1 corner spacing at (147.63, 177.83) um, between
-  the router's V1 on a clock gate's CLK pin and the cell's own V1. Mirroring
-  the gate in the ECO left the same pair.
+The sign-off run changed only the scripted ECO against the second closure
+run: hold is repaired to a 3 ps margin for what the ECO's own route moves
+(6 hold buffers; sign-off then read +3.5 ps at FF where it had read
+-0.6 ps), and the clock gate under the V1 corner spacing moves one site
+along its row instead of being mirrored. A trial of that ECO on the second
+closure run's routed block, with `signoff run --only slack,drc`, showed both
+closed before the clean run reached its ECO; the clean run's ECO database is
+byte for byte the trial's.
 
-The ECO closed the rest of the first closure run's misses: slew at SS (10
-pins repaired, 9 buffers), the M4 spacing at (132.200, 56.445) (its clock
-gate mirrored), and the route's stop with DRT-1231 (the net of the stopped
-pin loses its wires before the route). The DRC deck ran on 112 of the die's
-560 windows.
+`signoff run --release` on the same build from the main checkout gave
+`SIGNOFF PASS gpc: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`, and the hand-off of this block (`make handoff
+handoff-check`) is release 2.0 (runs/release.rst). Release 1.0, in the same
+record, is the first closure run's block, which is not signed off.
 
-Release 1.0 (runs/release.rst) is the first closure run's block, whose
-hand-off is described there; the final run's block passes the same hand-off
-read-back (`make handoff-check`) but was not released, since it is not
-signed off either.
-
-| target | limit | measured (final run) | run |
+| target | limit | measured (sign-off run) | run |
 |---|---|---|---|
-| clock at SS | 893 ps | setup +4.5 ps at SS (signoff); **hold -0.6 ps at FF** on rst_n, both modes; 34 of 36 slack items pass | runs/closure.rst |
+| clock at SS | 893 ps | setup +4.5 ps at SS, hold +3.5 ps at FF (signoff, extracted); 36 of 36 slack items pass | runs/closure.rst |
 | four-pass frame | 3,950 cycles with the one engine (2,900 with two) | 3,154 cycles (signoff goal passes) | runs/closure.rst |
-| cells | about 50,000 | 66,973 synthesized, 73,155 routed | runs/trial_synthesis.rst, runs/closure.rst |
+| cells | about 50,000 | 66,973 synthesized, 73,161 routed | runs/trial_synthesis.rst, runs/closure.rst |
 | utilization at global placement | 46% | 45.92% (49.13% routed) | runs/closure.rst |
 | outline | 1.4:1, frozen | 199.26 x 278.91 um, die area goal passes | runs/closure.rst |
-| SLVT share | at most 35% | 5.56% (4,071 of 73,155 cells, no flip-flop) | own check, runs/closure.rst |
-| insertion delay | at most 350 ps, every corner and mode | 217.0 to 327.0 ps at SS, 174.9 to 267.5 at TT, 152.0 to 238.3 at FF, both modes, SRAM clock pins included, extracted | own check, runs/closure.rst |
+| SLVT share | at most 35% | 5.56% (4,071 of 73,161 cells, no flip-flop) | own check, runs/closure.rst |
+| insertion delay | at most 350 ps, every corner and mode | 216.9 to 327.0 ps at SS, 174.9 to 267.4 at TT, 151.9 to 238.3 at FF, both modes, SRAM clock pins included, extracted | own check, runs/closure.rst |
 | clock slew | at most 60 ps at TT (signoff) | 35.78 ps at TT, no pin over (43.67 ps at SS, 32.55 ps at FF); signoff clocks passes | runs/closure.rst |
-| hold at FF | met | **open**: -0.6 ps at rst_n (signoff); own check +10.1 ps at the SRAM inputs, +1.1 ps at the scan inputs; 2,317 hold buffers | runs/closure.rst |
-| slew, capacitance, fanout | Liberty and SDC limits | met at every corner (signoff electrical, save the two stale pending rows) | runs/closure.rst |
+| hold at FF | met | +3.5 ps (signoff, both modes); own check +10.1 ps at the SRAM inputs, +3.7 ps at the scan inputs; 2,323 hold buffers | runs/closure.rst |
+| slew, capacitance, fanout | Liberty and SDC limits | met at every corner (signoff electrical) | runs/closure.rst |
 | bank-to-engine | recorded | worst cycle 4, +137.1 ps, 8.9% wire between instances, 39.7% with wires in full | runs/closure.rst |
-| routing | no overflow, no DRC | no overflow, 0 router markers, signoff routing rules pass; **open**: DRC deck V1.S.2, 1 marker on 112 of 560 windows; LVS passes | runs/closure.rst |
-| static IR drop | at most 2% per rail | signoff ir passes | runs/closure.rst |
+| routing | no overflow, no DRC | no overflow, 0 router markers, signoff routing passes, DRC deck passes on 112 of 560 windows; LVS passes | runs/closure.rst |
+| static IR drop | at most 2% per rail | signoff ir passes (ideal supplies on the M9 pins) | runs/closure.rst |
 | power | recorded | 78.95 mW at TT on the workload (signoff power) | runs/closure.rst |
 | bench against the model | bit-exact | 13 of 13 bench items on the RTL, 20 of 20 gate-level runs | runs/closure.rst |
 | coverage | 90% lines and branches | signoff coverage passes | runs/closure.rst |
@@ -77,13 +72,13 @@ from a clean checkout rebuilds every stage to GDS and views, then runs `signoff
 run signoff/gpc.toml --record` (runs/signoff.csv) and, beside it, the own
 checks, and fails if either fails. Then `make handoff handoff-check
 closure-reports unit-picture` writes the hand-off and the records' reports.
-On this machine (15 cores, 47 GB), in the final run, the stages took 207
-minutes up to the views, not counting the 35 minutes that the detailed route
-was held or the ECO session that stopped (59 minutes); the detailed route
-(74 minutes) and the ECO (58) are most of it. The signoff run took 56
-minutes (peak 13.2 GB) and the own checks 33 beside it. The detailed route
-peaks at 38 GB and the ECO's incremental route at 42 GB, so nothing else
-that is large may share the machine with them.
+On this machine (15 cores, 47 GB), in the sign-off run, the stages took 184
+minutes up to the views, not counting the 8 minutes that the detailed route
+was held; the detailed route (61 minutes) and the ECO (57) are most of it.
+The signoff run took 72 minutes (peak 12.3 GB) beside a release run, and 56
+when alone in the second closure run; the own checks take 33 to 44 minutes
+beside it. The detailed route peaks at 38 GB and the ECO's incremental route
+at 42 GB, so nothing else that is large may share the machine with them.
 
 ## Layout of the repository
 
@@ -95,7 +90,7 @@ that is large may share the machine with them.
 | tests/ | generated cases (tests/cases), the model's self-checks, the engine's unit bench |
 | constraints/ | the SDC of the modes `func` and `shift` |
 | flow/ | the Tcl flow (flow/lib), the block's setup, floorplan, clock and ECO files (flow/gpc), checks and reports |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| signoff/ | the sign-off configuration and the locked limits (no pending list: nothing is open) |
 | doc/ | specification, interface, design review and integration notes |
 | runs/ | the table of runs and a record of each run that decided something |
 
@@ -145,49 +140,41 @@ build/ is a scratch folder and is never committed.
 ## Closed and open
 
 The RTL is frozen with its outline (doc/spec.rst, RTL freeze), at commit
-2a78497. Four runs have gone through the back end, and `signoff run` ran
-whole on each to its verdict. The final run (runs/closure.rst, Final run) is
-the current block; the first closure run (same record) is release 1.0; the
-second pass (runs/second_pass.rst) and the first (runs/first_pass.rst) are
-their history.
+2a78497. Five runs have gone through the back end, and `signoff run` ran
+whole on each to its verdict. The sign-off run (runs/closure.rst, Sign-off
+run) is the current block and is signed off; the first closure run (same
+record) is release 1.0; the second closure run, the second pass
+(runs/second_pass.rst) and the first (runs/first_pass.rst) are their
+history.
 
 Closed:
 
+- Every check of the whole signoff run: SIGNOFF PASS, with no pending row.
 - Clock slew at TT: gate copies bounded by the spread of their registers
   as well as their count, placed at the centre of their group and sized to
-  their load; worst register clock pin 35.78 ps at TT, signoff clocks
-  passes.
-- Hold repair volume: 2,317 hold buffers, 3.2% of the cells (8,723 and 11.0%
+  their load; worst register clock pin 35.78 ps at TT.
+- Hold repair volume: 2,323 hold buffers, 3.2% of the cells (8,723 and 11.0%
   in the second pass), since the chains are ordered a leaf net at a time
   once the tree is built. What remains is skew between tree clusters.
-- Slew at SS, the M4 spacing at (132.200, 56.445) and the ECO's stop with
-  DRT-1231, closed by the scripted ECO in the final run.
+- Slew at SS, the M4 spacing at (132.200, 56.445), the V1 corner spacing at
+  (147.63, 177.83), hold at FF on rst_n and the ECO's stop with DRT-1231,
+  closed by the scripted ECO (flow/gpc/eco.tcl).
 - The four-pass frame (3,154 cycles against 3,950) and the die area goal.
-- Function: the bench on RTL and the gate-level runs, coverage, mutants,
-  equivalence, RTL match, structure and crossings pass.
-- Timing: setup in both modes at every corner, hold at SS and TT, clocks,
-  SDC, constraints, exceptions, corners, parasitics and electrical pass.
-- Layout: signoff routing rules, LVS, placement, macros, the grid, power and
-  static IR drop pass.
 - The own checks: the four-state reset simulation, the scan shift through
   all 16 chains on the final netlist, insertion delay at every corner and
   mode, utilization, the SLVT share, FF hold at the SRAM inputs and in
   shift, and the bank-to-engine report.
-- The hand-off (`make handoff`) and its read-back (`make handoff-check`),
-  which passes on the final run's block.
 
-Open: the two rows of signoff/pending (hold at FF on rst_n, one V1 corner
-spacing), listed under Status, and these weaknesses, written down in the
-records:
+Open, and weaknesses written down in the records:
 
-- No single uninterrupted `make signoff` stands behind either closure run:
-  in the final run the ECO stage was changed and make started again in the
-  same clone, which reran only the ECO and what follows it.
-- The ECO repairs hold with no margin for what its own route moves, and its
-  incremental route reworks the whole block (58 minutes, 42 GB).
-- The two mirrored clock gates fix findings of one route only; nothing in
-  the flow looks for the router's end patches or for a V1 beside a cell's
-  own V1 before the signoff run.
+- The clone of the sign-off run was moved from commit 6902831 to 9bad6b6
+  during its detailed route; the change is the pending list only.
+- The DRC deck runs on 112 of the die's 560 windows, and the ECO's
+  incremental route reworks the whole block (57 minutes, 42 GB).
+- The two moved clock gates fix findings of this route only; nothing in the
+  flow looks for the router's end patches or for a V1 beside a cell's own
+  V1 before the signoff run. The ECO's 3 ps hold margin covers the 1.1 ps
+  that this route's rework moved.
 - The tree's skew between clusters (60.1 ps at SS on placement parasitics)
   is what the remaining hold buffers make up for.
 - Five mutants survive. Each was run by hand against the unmutated block in
@@ -195,8 +182,8 @@ records:
   defines (runs/mutant_survivors.rst), so they stay listed survivors.
 - The placer put the group buffers beside the banks, not at the centre that
   the architecture describes (doc/spec.rst, Floorplan).
+- CI takes about 25 minutes against the aim of 20 (Commands).
 
-The figures come from the final run: commit c235abc for every stage up to
-the route, 5327dd1 and e89b3e8 for the ECO and what follows it (RTL of
-commit 2a78497), and from the commits named in each record in runs/.
-
+The figures come from the sign-off run: commit 6902831 for every stage and
+9bad6b6 for the signoff run (RTL of commit 2a78497), and from the commits
+named in each record in runs/.
