@@ -54,5 +54,10 @@ for error in errors:
 if errors:
     sys.exit(1)
 
-stream.write(out)
+# The stream is written without dates, so that the same DEF always gives the same bytes and the manifest's hash
+# identifies the block.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+stream.write(out, save_options)
 print(f"Wrote {out}")

@@ -105,8 +105,13 @@ $(FINAL_DATABASE): $(BUILD)/final/inputs.sha256
 	  $(OPENROAD) flow/lib/finish.tcl > $(@D)/finish.log
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DATABASE)
 
+# The date line that write_spef writes is replaced by a fixed one, so that the same database always gives the same
+# SPEF and the manifest's hash identifies the block. extract.tcl stays as it is, because it is an input of the routed
+# SPEF and through it of the ECO stage.
 $(FINAL_SPEF): $(FINAL_DATABASE) flow/lib/extract.tcl
 	DATABASE=$(FINAL_DATABASE) SPEF=$@ $(OPENROAD) flow/lib/extract.tcl > $(@D)/extract.log
+	sed -i '1,20s/^\*DATE .*/*DATE "not recorded"/' $@
+	head -20 $@ | grep -qx '\*DATE "not recorded"'
 
 $(FINAL_GDS): $(BUILD)/final/gds_inputs.sha256
 	$(TIMED) klayout -zz -r flow/lib/stream_gds.py -rd lyt=$(KLAYOUT_TECH) -rd def_file=$(FINAL_DEF) -rd top=$(BLOCK) \
