@@ -281,13 +281,20 @@ the start of global placement (scan flip-flops and taps included) and the
 eight banks fill 46% of the core. The banks stand in two columns of four:
 banks 0 to 3 on the west edge, mirrored so that their pins face east, and
 banks 4 to 7 on the east edge with their pins facing west. Each column has two
-banks at the top and two at the bottom, which leaves about 60 um in the middle
-of each side for the ports. Each bank's address, capture and write-data
-registers sit in a strip in front of its pin edge. The network and scheduler
-sit at the center, engine 0 above and engine 1 below them, the ingest between
-the west banks and the egress between the east banks. The macros block M1 to
-M4, so signals cross them on M5 to M7. Signals route on M1 to M7, and M8 and
-M9 carry power.
+banks at the top and two at the bottom, which leaves 86 um in the middle of
+each side for the ports (Integration notes, Outline and pins). The floorplan
+script places the banks and the ports but no unit, so the units stand where
+the placer put them.
+
+The block has one engine, and it fills the centre of the die between the two
+bank columns. Each bank's address, capture and write-data registers sit in a
+strip in front of its pin edge, and with the network lanes that its tiles feed
+they fill a column in front of the bank, with clock gate copies among them.
+The network therefore stands in two columns, one in front of each bank column,
+and not at the centre. The estimator, scheduler and egress sit east of the
+engine, with the egress reaching the east ports, and the ingest sits at the
+west ports. The macros block M1 to M4, so signals cross them on M5 to M7.
+Signals route on M1 to M7, and M8 and M9 carry power.
 
 .. figure:: ../runs/gpc_units.png
    :width: 560
@@ -297,14 +304,9 @@ M9 carry power.
    flow/report/unit_picture.py, beside the routed picture
    runs/gpc_layout.png.
 
-The placer did not keep the network at the centre. Each bank's strip and the
-network lanes that its tiles feed fill a column in front of the bank, the
-clock gate copies sit among them, and the engine fills the centre between the
-two columns. The estimator, scheduler and egress sit east of the engine, and
-the ingest at the west pins. The group buffers therefore sit beside the banks,
-so cycle 3 of the bank-to-engine path is short in logic and long in wire,
-and cycle 4 carries the wires to the engine (Integration notes, Bank-to-engine
-cycles).
+Because the group buffers sit beside the banks, cycle 3 of the bank-to-engine
+path is short in logic and long in wire, and cycle 4 carries the wires to the
+engine (Integration notes, Bank-to-engine cycles).
 
 RTL freeze
 ----------
