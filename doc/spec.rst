@@ -262,9 +262,26 @@ open, so registers behind a gate are reset too. The SRAM contents are kept.
 Sizes and budgets
 =================
 
-The cell counts at one and two engines come from the trial synthesis in the
-run records, which also fixes ``NUM_ENGINES``. The frame time for a frame that
-converges in four passes is about
+The requirements estimate the block at about 50,000 cells. The trial
+synthesis (runs/trial_synthesis.rst) corrected that figure and fixed
+``NUM_ENGINES`` at 1, the engine count nearer the estimate:
+
+======================================== ============
+count                                    cells
+======================================== ============
+requirements' estimate                   about 50,000
+trial synthesis by unit, two engines     113,359
+trial synthesis by unit, one engine      76,161
+flow's flat synthesis, one engine        66,973
+======================================== ============
+
+The planned size is therefore 66,973 cells synthesized at one engine. The
+counts by unit keep the hierarchy and include the eight SRAMs, and the flat
+count is of standard cells alone (66,981 with the SRAMs). The network is the
+largest unit and the main difference from the estimate, with 39,015 cells
+(12,320 of them flip-flops) at one engine.
+
+The frame time for a frame that converges in four passes is about
 
     514 (load) + 4 x (256 + 25) + 515 (unload) = 2,153 cycles
 
