@@ -210,12 +210,14 @@ With two engines a group (eight codewords: tile row k of B(i) with tile
 column k of B(i-1)) takes a four-cycle slot on the banks: read the tile row,
 read the tile column, write back the tile row and tile column of the group
 four slots older. Every bank is busy in every cycle of a pass. A block is
-eight slots and a pass 64 slots (256 cycles) plus a drain of at most 25 cycles
-that lets the last write-backs and the last flip counts reach the estimator
-before the table changes. For block 1 the column read and write slots are
-idle and the B0 half of every codeword has key 8 and value 0. With one engine
-a slot is eight cycles (the banks are idle for four of them) and a pass 512
-cycles plus the drain.
+eight slots and a pass 64 slots plus a drain of four slots, 272 cycles in
+all. The drain lets the last write-backs and the last flip counts reach the
+estimator before the table changes. For block 1 the column read and write
+slots are idle and the B0 half of every codeword has key 8 and value 0. With
+one engine a slot is eight cycles (the banks are idle for four of them), a
+group is written back three slots after its read, and a pass is 64 slots
+plus a drain of two, 66 slots or 528 cycles. The slot, write-back and drain
+counts follow from the engine latency in the scheduler's constants.
 
 The path from a bank's address register to the tile at an engine input is
 four cycles:
@@ -281,14 +283,14 @@ count is of standard cells alone (66,981 with the SRAMs). The network is the
 largest unit and the main difference from the estimate, with 39,015 cells
 (12,320 of them flip-flops) at one engine.
 
-The frame time for a frame that converges in four passes is about
+With one engine the frame time for a frame that converges in four passes is
 
-    514 (load) + 4 x (256 + 25) + 515 (unload) = 2,153 cycles
+    513 (load) + 4 x 528 (passes) + 17 (end of decoding) + 512 (unload) = 3,154 cycles
 
-with two engines (limit 2,900), and 514 + 4 x (512 + 25) + 515 = 3,177 cycles
-with one engine, against the 3,950 that the requirements allow for one engine.
-The block has one engine, so its bound, and the signoff goal
-``bench_four_pass_cycles``, is 3,950 cycles; the bench measures 3,154.
+which is what the bench measures, against the 3,950 that the requirements
+allow for one engine. With two engines the passes take 4 x 272 cycles, about
+2,130 cycles in all against a limit of 2,900. The block has one engine, so its
+bound, and the signoff goal ``bench_four_pass_cycles``, is 3,950 cycles.
 
 Floorplan
 ---------
