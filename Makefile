@@ -14,7 +14,11 @@ export NUM_CORES
 # Empty keeps the RTL's default; the trial synthesis sets it
 NUM_ENGINES ?=
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Empty for release 2.0; a variant's stages run in a make of their own (flow/make/stall.mk)
+VARIANT ?=
+SOURCE := $(if $(VARIANT),build/gpc_$(VARIANT)/src/)
+
+RTL_FILES := $(addprefix $(SOURCE),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(SOURCE)design.json"))["files"]))'))
 # Every tool run of the flow appends its target, wall time and peak memory to build/times.txt
 TIMED_AS = /usr/bin/time -a -o build/times.txt -f '$(1) %e s %M kB'
 TIMED = $(call TIMED_AS,$(notdir $@))
@@ -110,6 +114,7 @@ build/trial/engines_%/$(BLOCK)_trial.v: $(SYNTH_INPUTS)
 
 include flow/make/back_end.mk
 include flow/make/handoff.mk
+include flow/make/stall.mk
 
 # Continuous integration
 # The function checks and the flow through global placement run side by side.
@@ -120,11 +125,19 @@ ENGINE_FILES := $(filter rtl/gpc_engine%,$(RTL_FILES))
 ci:
 	$(MAKE) -j2 ci-function ci-flow
 
-ci-function: test-model test-engine
-	signoff run signoff/$(BLOCK).toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/function
+# Release 2.1's function checks run beside release 2.0's, on the patched copy
+ci-function: test-model test-engine stall-source
+	cd $(STALL_SOURCE) && python3 tests/model/test_model.py
+	status=0; \
+	  signoff run signoff/$(BLOCK)_stall.toml -j 4 --only design,bench,coverage,mutants --out build/ci/function_stall \
+	    > build/ci_function_stall.log 2>&1 & stall=$$!; \
+	  signoff run signoff/$(BLOCK).toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/function || status=1; \
+	  wait $$stall || status=1; \
+	  cat build/ci_function_stall.log; \
+	  exit $$status
 
-# The flow half takes the 11 cores that the function half leaves, in a build dir of its own thread count
-CI_FLOW_CORES := 11
+# The flow half takes the 7 cores that the function half leaves, in a build dir of its own thread count
+CI_FLOW_CORES := 7
 ci-flow:
 	$(MAKE) flow-ci NUM_CORES=$(CI_FLOW_CORES)
 	signoff run signoff/$(BLOCK).toml -j $(CI_FLOW_CORES) --early $(GLOBAL_DATABASE) --out build/ci/early

@@ -57,8 +57,10 @@ $(BUILD)/route/global_inputs.sha256: $(CTS_DATABASE) FORCE
 	$(call stamp,$(GLOBAL_ROUTE_INPUTS),$(TOOLS))
 $(BUILD)/route/routed_inputs.sha256: $(GLOBAL_ROUTE_DATABASE) FORCE
 	$(call stamp,$(ROUTED_INPUTS),$(TOOLS))
+ifeq ($(VARIANT),)
 $(BUILD)/eco/inputs.sha256: $(ROUTED_DATABASE) $(ROUTED_SPEF) FORCE
 	$(call stamp,$(ECO_INPUTS),$(TOOLS))
+endif
 $(BUILD)/final/inputs.sha256: $(ECO_DATABASE) FORCE
 	$(call stamp,$(FINAL_INPUTS),$(TOOLS))
 $(BUILD)/final/gds_inputs.sha256: $(FINAL_DEF) FORCE
@@ -87,7 +89,8 @@ $(ROUTED_DATABASE): $(BUILD)/route/routed_inputs.sha256
 $(ROUTED_SPEF): $(ROUTED_DATABASE) flow/lib/extract.tcl
 	DATABASE=$(ROUTED_DATABASE) SPEF=$@ $(OPENROAD) flow/lib/extract.tcl > $(@D)/extract.log
 
-# Repair round on extracted timing
+# Repair round on extracted timing, for release 2.0 (a variant's ECO stage makes its database instead)
+ifeq ($(VARIANT),)
 # A session that stops (the router's DRT-1231 can leave it unable to route again) is followed by a new one, three
 # at most, which takes the wires off the nets of every pin listed in access_pins.txt by the ones before.
 $(ECO_DATABASE): $(BUILD)/eco/inputs.sha256
@@ -98,6 +101,7 @@ $(ECO_DATABASE): $(BUILD)/eco/inputs.sha256
 	    $(OPENROAD) $(FLOW_BLOCK_DIR)/eco.tcl > $(@D)/eco_$$session.log && { cp $(@D)/eco_$$session.log $(@D)/eco.log; exit 0; }; \
 	  grep -q 'DRT-1231' $(@D)/eco_$$session.log || exit 1; \
 	done; exit 1
+endif
 
 # Final database, DEF and netlist
 $(FINAL_DATABASE): $(BUILD)/final/inputs.sha256
@@ -187,18 +191,26 @@ $(CLOSURE_REPORTS)/worst_setup_SS.txt $(CLOSURE_REPORTS)/worst_hold_FF.txt: $(CL
 	  REPORT_SDC=constraints/gpc_func.sdc $(OPENROAD) flow/report/worst_paths.tcl > $(@D)/worst_$*.log
 
 # Own checks on the final block, for the targets that signoff does not measure (flow/check/own_checks.sh)
+# A variant's checks run in its patched copy, so that the reset simulation reads its RTL and cases.
 OWN_CHECKS := $(BUILD)/checks
 own-checks: $(FINAL_DATABASE) $(FINAL_SPEF) $(FINAL_NETLIST) $(TREE_SCAN_CHAIN_FILE)
-	DATABASE=$(FINAL_DATABASE) SPEF=$(FINAL_SPEF) OUT=$(OWN_CHECKS) NUM_CORES=$(NUM_CORES) \
-	  SCAN_CHAIN_FILE=$(TREE_SCAN_CHAIN_FILE) flow/check/own_checks.sh
+	DATABASE=$(abspath $(FINAL_DATABASE)) SPEF=$(abspath $(FINAL_SPEF)) OUT=$(abspath $(OWN_CHECKS)) \
+	  FINAL_NETLIST=$(abspath $(FINAL_NETLIST)) SCAN_CHAIN_FILE=$(abspath $(TREE_SCAN_CHAIN_FILE)) \
+	  SCAN_BUILD_DIR=$(abspath $(BUILD))/scan RESET_BUILD_DIR=$(abspath $(BUILD))/reset NUM_CORES=$(NUM_CORES) \
+	  $(SOURCE)flow/check/own_checks.sh
 
-# Sign-off from a clean checkout: the block to GDS and its views, the signoff command, which records its figures in
-# runs/signoff.csv, and the own checks beside it (their log is build/gpc/own_checks.log). Both run to the end, and make
-# fails if either failed.
-signoff: $(FINAL_GDS) $(LAYOUT_PICTURE) $(VIEW_FILES)
+# Sign-off of one level on its built block: the signoff command, which records its figures in runs/signoff.csv, and the
+# own checks beside it (their log is BUILD/own_checks.log). Both run to the end, and make fails if either failed.
+SIGNOFF_CONFIG := signoff/$(BLOCK)$(if $(VARIANT),_$(VARIANT)).toml
+SIGNOFF_CORES ?= $(NUM_CORES)
+.PHONY: signoff-build signoff-level
+signoff-build: $(FINAL_GDS) $(LAYOUT_PICTURE) $(VIEW_FILES)
+
+signoff-level:
 	status=0; \
-	  ( $(call TIMED_AS,own-checks) $(MAKE) own-checks > $(BUILD)/own_checks.log 2>&1 ) & checks=$$!; \
-	  $(call TIMED_AS,signoff-run) signoff run signoff/$(BLOCK).toml -j $(NUM_CORES) --record || status=1; \
+	  ( $(call TIMED_AS,own-checks$(VARIANT)) $(MAKE) own-checks NUM_CORES=$(SIGNOFF_CORES) > $(BUILD)/own_checks.log 2>&1 ) & \
+	  checks=$$!; \
+	  $(call TIMED_AS,signoff-run$(VARIANT)) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
 	  wait $$checks || status=1; \
 	  cat $(BUILD)/own_checks.log; \
 	  exit $$status
