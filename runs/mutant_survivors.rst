@@ -68,3 +68,32 @@ order, reset, workload and malformed pass from random starts with seeds 1 to
 Not done: the lock-step bench and the hand mutations are scratch files and
 are not committed.
 
+
+Release 2.1 (stall stop)
+========================
+
+Run: ``signoff run signoff/gpc_stall.toml -j 3 --only coverage,mutants`` on
+the patched copy of commit 7737cf8 with eco/stall.patch as committed beside
+this section. Both pass (mutants 429 s), with seven survivors. Five are release
+2.0's, renumbered by the patch's new lines: 6, 12, 14, 96 (release 2.0's 95)
+and 107 (release 2.0's 105), with the reasons above. The two new ones are in
+the stall stop's own registers:
+
+======== ============================================== ===================================================
+survivor mutation                                       why no port behaviour changes
+======== ============================================== ===================================================
+95       gpc_scheduler line 236, repeat_check_q reset   One repeat test in the cycle after reset. With
+         to 1                                           success, changed and every count at 0 it sets
+                                                        stop_q and stalled_q, but both are cleared when the
+                                                        first frame loads, before any frame can end.
+109      gpc_scheduler line 217, success_q set to 1 at  success_q is written by every pass check before
+         reset and frame load                           anything reads it: the egress takes it at the frame
+                                                        end, and the repeat test runs one cycle after the
+                                                        pass check.
+======== ============================================== ===================================================
+
+Before the plane compare was registered, a lock-step bench ran each of the
+two mutants against the unmutated block and found no port difference. It was
+not run again on the patch as committed, and it is a scratch file that is not
+committed. A test on either difference would assert the RTL's internal state,
+not the specification.

@@ -46,15 +46,58 @@ endif
 
 ifeq ($(VARIANT),stall)
 # The functional patch on release 2.0's final database
-TREE_SCAN_CHAIN_FILE := $(BUILD)/eco/scan_chains.txt
-BASE_SYNTH_NETLIST := $(BASE_BUILD)/synth/$(BLOCK)_synth.v
+# Three steps, each restarted only when its inputs' content changes: the patch from the two netlists, its cells
+# placed and stitched into the database, and its nets routed with every other net held, then spliced back.
 BASE_FINAL_DATABASE := $(BASE_BUILD)/final/$(BLOCK)_final.odb
 BASE_SCAN_CHAIN_FILE := $(BASE_BUILD)/cts/scan_chains.txt
-PATCH_INPUTS := $(SYNTH_NETLIST) $(BASE_SYNTH_NETLIST) $(BASE_FINAL_DATABASE) $(BASE_SCAN_CHAIN_FILE) \
-  $(wildcard flow/eco/*) $(BACK_END_LIBRARY) $(FLOW_BLOCK_DIR)/setup.tcl constraints/gpc_func.sdc
+ECO_FOLDER := $(BUILD)/eco
+PATCH_FILE := $(ECO_FOLDER)/patch/patch.json
+PATCHED_DATABASE := $(ECO_FOLDER)/$(BLOCK)_patched.odb
+PATCH_NETS := $(ECO_FOLDER)/patch_nets.txt
+SCRATCH_DATABASE := $(ECO_FOLDER)/$(BLOCK)_scratch_routed.odb
+TREE_SCAN_CHAIN_FILE := $(ECO_FOLDER)/scan_chains.txt
 
-$(BUILD)/eco/inputs.sha256: $(SYNTH_NETLIST) FORCE
+PATCH_INPUTS := $(SYNTH_NETLIST) $(BASE_FINAL_DATABASE) flow/eco/netlist_dump.tcl flow/eco/patch.py $(FLOW_LIBRARY)
+APPLY_INPUTS := $(PATCH_FILE) $(BASE_FINAL_DATABASE) $(BASE_SCAN_CHAIN_FILE) flow/eco/apply.tcl flow/eco/wiring.tcl \
+  $(BACK_END_LIBRARY) $(FLOW_BLOCK_DIR)/setup.tcl constraints/gpc_func.sdc
+ROUTE_INPUTS := $(PATCHED_DATABASE) $(PATCH_NETS) $(BASE_FINAL_DATABASE) flow/eco/route.tcl flow/eco/wiring.tcl \
+  flow/eco/wiring.py flow/eco/splice.py flow/eco/compare.py $(BACK_END_LIBRARY) $(FLOW_BLOCK_DIR)/setup.tcl
+
+$(ECO_FOLDER)/patch_inputs.sha256: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(PATCH_INPUTS),$(TOOLS))
+$(ECO_FOLDER)/apply_inputs.sha256: $(PATCH_FILE) FORCE
+	$(call stamp,$(APPLY_INPUTS),$(TOOLS))
+$(ECO_FOLDER)/route_inputs.sha256: $(PATCHED_DATABASE) FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(TOOLS))
 
-$(TREE_SCAN_CHAIN_FILE): $(ECO_DATABASE)
+# Endpoints compared by simulation and ABC, cones copied from the variant's netlist
+$(PATCH_FILE): $(ECO_FOLDER)/patch_inputs.sha256
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	DATABASE=$(BASE_FINAL_DATABASE) OUT=$(ECO_FOLDER)/base_netlist.txt \
+	  $(call TIMED_AS,base_netlist.txt) openroad -no_init -no_splash -exit flow/eco/netlist_dump.tcl > $(ECO_FOLDER)/dump.log
+	NETLIST=$(SYNTH_NETLIST) OUT=$(ECO_FOLDER)/variant_netlist.txt \
+	  $(call TIMED_AS,variant_netlist.txt) openroad -no_init -no_splash -exit flow/eco/netlist_dump.tcl >> $(ECO_FOLDER)/dump.log
+	NUM_CORES=$(NUM_CORES) $(TIMED) python3 flow/eco/patch.py $(ECO_FOLDER)/base_netlist.txt \
+	  $(ECO_FOLDER)/variant_netlist.txt $(@D) > $(ECO_FOLDER)/patch.log
+
+# New cells placed beside their loads, new flip-flops stitched into the chains, patch nets unrouted
+$(PATCHED_DATABASE): $(ECO_FOLDER)/apply_inputs.sha256
+	ECO_START_DATABASE=$(BASE_FINAL_DATABASE) ECO_PATCH=$(PATCH_FILE) ECO_CHAIN_FILE=$(BASE_SCAN_CHAIN_FILE) \
+	  ECO_VARIANT_CHAIN_FILE=$(TREE_SCAN_CHAIN_FILE) ECO_PATCHED_DATABASE=$@ ECO_PATCH_NETS=$(PATCH_NETS) \
+	  STAGE_REPORTS=$(ECO_FOLDER)/reports $(OPENROAD) flow/eco/apply.tcl > $(ECO_FOLDER)/apply.log
+$(PATCH_NETS) $(TREE_SCAN_CHAIN_FILE): $(PATCHED_DATABASE)
+
+# Patch nets routed in a scratch copy, spliced into the patched database, and the wiring compared with release 2.0's
+$(ECO_DATABASE): $(ECO_FOLDER)/route_inputs.sha256
+	ECO_PATCHED_DATABASE=$(PATCHED_DATABASE) ECO_PATCH_NETS=$(PATCH_NETS) ECO_ROUTED_DATABASE=$(SCRATCH_DATABASE) \
+	  STAGE_REPORTS=$(ECO_FOLDER)/route_reports \
+	  $(call TIMED_AS,eco_route) openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/eco/route.tcl \
+	  > $(ECO_FOLDER)/route.log
+	ECO_PATCHED_DATABASE=$(PATCHED_DATABASE) ECO_ROUTED_DATABASE=$(SCRATCH_DATABASE) ECO_PATCH_NETS=$(PATCH_NETS) \
+	  ECO_DATABASE=$@ $(call TIMED_AS,eco_splice) openroad -python -no_splash -exit flow/eco/splice.py \
+	  > $(ECO_FOLDER)/splice.log
+	ECO_START_DATABASE=$(BASE_FINAL_DATABASE) ECO_DATABASE=$@ ECO_PATCH_NETS=$(PATCH_NETS) \
+	  STAGE_REPORTS=$(ECO_FOLDER)/reports $(call TIMED_AS,eco_compare) openroad -python -no_splash -exit \
+	  flow/eco/compare.py > $(ECO_FOLDER)/compare.log || { rm -f $@; exit 1; }
 endif

@@ -1,0 +1,120 @@
+# ECO route: the patch nets alone, in a scratch copy in which every other net's wiring is fixed special wiring
+
+source [file dirname [info script]]/../lib/back_end.tcl
+source [file dirname [info script]]/wiring.tcl
+source $::env(FLOW_BLOCK_DIR)/setup.tcl
+set_thread_count $num_cores
+
+read_db $::env(ECO_PATCHED_DATABASE)
+set block [ord::get_db_block]
+set reports $::env(STAGE_REPORTS)
+file mkdir $reports
+
+# Patch nets that still exist and join two pins or more
+set file [open $::env(ECO_PATCH_NETS)]
+set names [split [string trim [read $file]] "\n"]
+close $file
+if {![llength $names]} {
+  error "$::env(ECO_PATCH_NETS) lists no net"
+}
+set patch {}
+set to_route {}
+foreach name $names {
+  dict set patch $name 1
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[$net getWire] ne "NULL"} {
+    error "patch net $name still has its wires"
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend to_route $net
+  }
+}
+puts "Patch nets: [llength $names] listed, [llength $to_route] to route"
+
+# Held wiring
+# Each other net gets its shapes as special wiring, so both routers see them as fixed metal of that net and route
+# nothing else. Their global routing guides from release 2.0 go too, since the detailed router reads the guides of
+# special nets as well.
+proc hold_wiring {net} {
+  set wire [$net getWire]
+  set special [odb::dbSWire_create $net ROUTED]
+  foreach shape [wire_shapes $wire] {
+    odb::dbSBox_create $special {*}[lrange $shape 1 end] NONE
+  }
+  $net setSpecial
+  $net clearGuides
+  odb::dbWire_destroy $wire
+  return [llength [$special getWires]]
+}
+
+report_step "Held wiring"
+set held 0
+set shapes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $patch [$net getName]]} continue
+  if {[$net getWire] eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      error "net [$net getName] has no wires and is not a patch net"
+    }
+    continue
+  }
+  incr shapes [hold_wiring $net]
+  incr held
+}
+puts "Held as special wiring: $held nets, $shapes shapes"
+
+# Pin access from scratch
+# Release 2.0's access points cover its own cells only, and the router's write-back of access points then crashed on
+# the new cells (SIGSEGV in dbITerm::setAccessPoint). Every cell's access is dropped, so the router computes it anew.
+set slots 0
+foreach inst [$block getInsts] {
+  set slots [expr {max($slots, [$inst getPinAccessIdx] + 1)}]
+  $inst setPinAccessIdx -1
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [[$inst getMaster] getName] [$inst getMaster]
+}
+dict for {name master} $masters {
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      for {set slot 0} {$slot < $slots} {incr slot} {
+        $mpin clearPinAccess $slot
+      }
+    }
+  }
+}
+foreach point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $point
+}
+
+# Route
+# The held wiring already takes its tracks from the global router's capacity, so no layer is eased further. The
+# detailed router computes pin access itself (3.5 minutes on the block), so it is not run ahead of the global route.
+report_step "Global route"
+set_stage_routing_layers
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# A new cell sits under held wiring, and the few access points that the router keeps for a pin by default can all
+# lie on one blocked M2 track (the first test route was left with a short into an XOR2's B pin so). More access
+# points a pin let it find the free tracks.
+report_step "Detailed route"
+set access_points 8
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log -min_access_points $access_points -verbose 1
+set violations [detailed_route_num_drvs]
+puts "Router violations: $violations"
+if {$violations} {
+  error "the patch nets' route leaves $violations violations, see $reports/route_drc.rpt"
+}
+# The held nets are special here, so the antenna check sees the patch nets alone
+set antenna_nets [check_antennas -report_file $reports/antennas.txt]
+if {$antenna_nets} {
+  error "$antenna_nets patch nets break the antenna rules, see $reports/antennas.txt"
+}
+set unrouted [lmap net $to_route {if {[$net getWire] ne "NULL"} continue; $net getName}]
+if {[llength $unrouted]} {
+  error "[llength $unrouted] patch nets have no wires, among them [lrange $unrouted 0 4]"
+}
+
+save_stage $::env(ECO_ROUTED_DATABASE)
