@@ -225,3 +225,33 @@ with every own check passing, and nothing is listed as open
   own flat timing reads hold a few ps worse than the block alone, needs its
   own margin there.
 - Every figure through an SRAM pin is an estimate (SRAM model, above).
+
+Release 2.1
+===========
+
+Release 2.1 adds the stall stop (specification, Passes and classes) as a
+functional ECO on release 2.0's routed block. Ports, pin shapes, pin order
+and outline are release 2.0's, and no release 2.0 cell moved, so a top that
+placed release 2.0 takes release 2.1 in the same place. What changes for the
+top-level team:
+
+- Completion bit 16 is ``stalled`` (interface document, Completion). It is
+  driven by a flip-flop at the boundary like every other output and has the
+  same 360 ps output budget. Release 2.0 ties it to 0, and its timing model
+  has no arc on it; release 2.1's model has one.
+- A frame that stalls ends (pass limit - passes used) x 528 cycles earlier
+  than in release 2.0 (interface document, Frame time), so completion words
+  can come sooner after their frames. Frames that converge, and the
+  four-pass bound of 3,950 cycles, are unchanged.
+- The timing views, the netlist, the SPEF and the GDS are release 2.1's own,
+  written from its final database by the same scripts (``make stall-handoff``
+  writes build/gpc_stall/handoff/). Insertion delay and the port timing
+  move with the new cells and the reloaded leaf clock nets, so the top must
+  read release 2.1's views and not reuse release 2.0's.
+- The scan chains are 1,281 flip-flops long, one of them 1,282, still
+  non-inverting; their order is in build/gpc_stall/eco/scan_chains.txt.
+
+Release 2.0 has no spare cells: every free site holds fill. A metal-only
+ECO, which rewires spare cells without touching the base layers, is
+therefore not possible on it, and release 2.1 changes the base layers
+wherever a new cell took the place of fill.

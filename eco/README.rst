@@ -21,3 +21,32 @@ To change the patch, apply it in a clone of the commit that it applies to
 (``git apply eco/stall.patch``), edit there, and write it again with
 ``git add -N`` on the new files and ``git diff > eco/stall.patch`` from that
 clone's root.
+
+The netlist change
+------------------
+
+The variant's database is made from release 2.0's final database by the
+stage in flow/make/stall.mk, three steps that each rerun only when their
+inputs' content changes:
+
+============================ ==================================================
+step                         does
+============================ ==================================================
+flow/eco/patch.py            compares both netlists endpoint by endpoint
+                             (simulation, then ABC) and writes the cones of
+                             the endpoints that changed and of the new
+                             registers, copied from the variant's netlist
+flow/eco/apply.tcl           adds them to release 2.0's database with every
+                             release 2.0 cell locked, removes the cells left
+                             without a load, stitches the new flip-flops into
+                             the scan chains and repairs the patch's own nets
+flow/eco/route.tcl,          routes the patch nets in a scratch copy in which
+splice.py, compare.py        every other net is held as special wiring,
+                             copies the new wiring back and checks that no
+                             other net's wiring changed
+============================ ==================================================
+
+``make stall-finish``, ``stall-gds``, ``stall-views``, ``stall-handoff`` and
+``stall-signoff-level`` then run release 2.0's recipes on the variant's
+database, and ``make signoff`` runs both releases from a clean checkout.
+runs/eco_stall.rst records the stage's run.

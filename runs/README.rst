@@ -133,3 +133,13 @@ not traced).
      - 0 router markers; signoff routing and DRC deck pass
      - 26,300 (routed)
      - :doc:`closure`
+   * - ECO 1, stall stop: the patch on release 2.0's final database (release 2.1)
+     - 9fd65bf, with the route changes of the next commit
+     - patch, placement, scan stitching and repair of the patch's nets; route of the patch's nets with every other net held
+     - +0.44 (new paths, placement parasitics)
+     - 0 (new paths)
+     - +18.47 (FF, new paths, placement parasitics)
+     - 0
+     - route not finished in this record
+     - 2,990 cells added, 80 removed
+     - :doc:`eco_stall`

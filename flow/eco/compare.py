@@ -23,7 +23,8 @@ def cells(block):
 def main():
     _, base = open_block(os.environ["ECO_START_DATABASE"])
     _, eco = open_block(os.environ["ECO_DATABASE"])
-    patch_nets = set(read_names(os.environ["ECO_PATCH_NETS"]))
+    released = set(read_names(os.environ["ECO_RELEASED_NETS"], may_be_empty=True))
+    patch_nets = set(read_names(os.environ["ECO_PATCH_NETS"])) | released
     reports = os.environ["STAGE_REPORTS"]
     os.makedirs(reports, exist_ok=True)
 
@@ -62,7 +63,8 @@ def main():
 
     figures = [
         ("nets_rerouted", len(differing)),
-        ("nets_in_patch_list", len(patch_nets)),
+        ("nets_in_patch_list", len(patch_nets - released)),
+        ("nets_released_for_the_route", len(released)),
         ("nets_rerouted_outside_patch", len(unexpected)),
         ("cells_added", len(added)),
         ("cells_removed", len(removed)),

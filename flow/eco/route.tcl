@@ -32,6 +32,14 @@ foreach name $names {
 }
 puts "Patch nets: [llength $names] listed, [llength $to_route] to route"
 
+# Global route of the patch nets
+# The global router counts the other nets' routed wires against its capacity but not special wiring, so it runs
+# before those nets are held, and the patch nets' guides avoid the tracks that the block already fills. The detailed
+# router computes pin access itself, so it is not run ahead of the global route.
+report_step "Global route"
+set_stage_routing_layers
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
 # Held wiring
 # Each other net gets its shapes as special wiring, so both routers see them as fixed metal of that net and route
 # nothing else. Their global routing guides from release 2.0 go too, since the detailed router reads the guides of
@@ -90,20 +98,54 @@ foreach point [$block getAccessPoints] {
 }
 
 # Route
-# The held wiring already takes its tracks from the global router's capacity, so no layer is eased further. The
-# detailed router computes pin access itself (3.5 minutes on the block), so it is not run ahead of the global route.
-report_step "Global route"
-set_stage_routing_layers
-global_route -congestion_report_file $reports/congestion.rpt -verbose
-
 # A new cell sits under held wiring, and the few access points that the router keeps for a pin by default can all
 # lie on one blocked M2 track (the first test route was left with a short into an XOR2's B pin so). More access
 # points a pin let it find the free tracks.
 report_step "Detailed route"
 set access_points 8
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log -min_access_points $access_points -verbose 1
+set end_iteration 5
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log -min_access_points $access_points \
+  -droute_end_iter $end_iteration -verbose 1
 set violations [detailed_route_num_drvs]
 puts "Router violations: $violations"
+
+# Held nets in the way
+# A marker that the router cannot clear is a patch pin boxed in by a held net's wires. Such a net is routed again
+# with the patch, as the flow's own ECO stage does after DRT-1231, and the router runs again, twice at most.
+set released {}
+for {set round 1} {$violations && $round <= 2} {incr round} {
+  set file [open $reports/route_drc.rpt]
+  set report [read $file]
+  close $file
+  set found 0
+  foreach {- sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $report] {
+    foreach source $sources {
+      if {![regexp {^net:(.+)$} $source -> name] || $name in {VDD VSS}} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL" || ![$net isSpecial] || [dict exists $patch $name] || $name in $released} continue
+      foreach special [$net getSWires] {
+        odb::dbSWire_destroy $special
+      }
+      $net clearSpecial
+      lappend released $name
+      lappend to_route $net
+      incr found
+    }
+  }
+  if {!$found} break
+  puts "Round $round: $found held nets released for the patch's pins"
+  global_route -congestion_report_file $reports/congestion_$round.rpt -verbose
+  detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/maze_$round.log \
+    -min_access_points $access_points -droute_end_iter $end_iteration -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "Router violations after round $round: $violations"
+}
+set file [open $::env(ECO_RELEASED_NETS) w]
+foreach name $released {
+  puts $file $name
+}
+close $file
+puts "Held nets released: [llength $released]"
 if {$violations} {
   error "the patch nets' route leaves $violations violations, see $reports/route_drc.rpt"
 }

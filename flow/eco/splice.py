@@ -105,6 +105,8 @@ def main():
     _, patched = open_block(os.environ["ECO_PATCHED_DATABASE"])
     _, routed = open_block(os.environ["ECO_ROUTED_DATABASE"])
     names = read_names(os.environ["ECO_PATCH_NETS"])
+    released = read_names(os.environ["ECO_RELEASED_NETS"], may_be_empty=True)
+    names += released
 
     spliced = 0
     for name in names:
@@ -118,6 +120,8 @@ def main():
             raise EcoError(f"patch net {name} is missing from the route")
         if source.isSpecial():
             raise EcoError(f"patch net {name} was held in the route")
+        if target.getWire() is not None and name in released:
+            odb.dbWire.destroy(target.getWire())
         if target.getWire() is not None:
             raise EcoError(f"patch net {name} already has wires in the patched database")
         pins = len(target.getITerms()) + len(target.getBTerms())

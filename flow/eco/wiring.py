@@ -24,12 +24,12 @@ def open_block(path):
     return database, chip.getBlock()
 
 
-def read_names(path):
+def read_names(path, may_be_empty=False):
     if not os.path.isfile(path):
         raise EcoError(f"no net list {path}")
     with open(path) as handle:
         names = [line.strip() for line in handle if line.strip()]
-    if not names:
+    if not names and not may_be_empty:
         raise EcoError(f"{path} lists no net")
     return names
 

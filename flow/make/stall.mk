@@ -54,6 +54,7 @@ ECO_FOLDER := $(BUILD)/eco
 PATCH_FILE := $(ECO_FOLDER)/patch/patch.json
 PATCHED_DATABASE := $(ECO_FOLDER)/$(BLOCK)_patched.odb
 PATCH_NETS := $(ECO_FOLDER)/patch_nets.txt
+RELEASED_NETS := $(ECO_FOLDER)/released_nets.txt
 SCRATCH_DATABASE := $(ECO_FOLDER)/$(BLOCK)_scratch_routed.odb
 TREE_SCAN_CHAIN_FILE := $(ECO_FOLDER)/scan_chains.txt
 
@@ -91,13 +92,13 @@ $(PATCH_NETS) $(TREE_SCAN_CHAIN_FILE): $(PATCHED_DATABASE)
 # Patch nets routed in a scratch copy, spliced into the patched database, and the wiring compared with release 2.0's
 $(ECO_DATABASE): $(ECO_FOLDER)/route_inputs.sha256
 	ECO_PATCHED_DATABASE=$(PATCHED_DATABASE) ECO_PATCH_NETS=$(PATCH_NETS) ECO_ROUTED_DATABASE=$(SCRATCH_DATABASE) \
-	  STAGE_REPORTS=$(ECO_FOLDER)/route_reports \
+	  ECO_RELEASED_NETS=$(RELEASED_NETS) STAGE_REPORTS=$(ECO_FOLDER)/route_reports \
 	  $(call TIMED_AS,eco_route) openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/eco/route.tcl \
 	  > $(ECO_FOLDER)/route.log
 	ECO_PATCHED_DATABASE=$(PATCHED_DATABASE) ECO_ROUTED_DATABASE=$(SCRATCH_DATABASE) ECO_PATCH_NETS=$(PATCH_NETS) \
-	  ECO_DATABASE=$@ $(call TIMED_AS,eco_splice) openroad -python -no_splash -exit flow/eco/splice.py \
+	  ECO_RELEASED_NETS=$(RELEASED_NETS) ECO_DATABASE=$@ $(call TIMED_AS,eco_splice) openroad -python -no_splash -exit flow/eco/splice.py \
 	  > $(ECO_FOLDER)/splice.log
 	ECO_START_DATABASE=$(BASE_FINAL_DATABASE) ECO_DATABASE=$@ ECO_PATCH_NETS=$(PATCH_NETS) \
-	  STAGE_REPORTS=$(ECO_FOLDER)/reports $(call TIMED_AS,eco_compare) openroad -python -no_splash -exit \
+	  ECO_RELEASED_NETS=$(RELEASED_NETS) STAGE_REPORTS=$(ECO_FOLDER)/reports $(call TIMED_AS,eco_compare) openroad -python -no_splash -exit \
 	  flow/eco/compare.py > $(ECO_FOLDER)/compare.log || { rm -f $@; exit 1; }
 endif

@@ -18,6 +18,16 @@ the west and east edges.
 
 ## Status
 
+Two releases stand side by side. Release 2.0 is the signed-off block below,
+and `make` still rebuilds it unchanged: a rebuild from commit 7737cf8 on this
+machine gave a final database whose SHA-256 begins 352df2749026304c, as in
+the sign-off run. Release 2.1 adds the stall stop (doc/spec.rst, Passes and
+classes) as ECO 1, a functional ECO on release 2.0's final database
+(eco/README.rst, runs/eco_stall.rst). Its state is given under Release 2.1
+below.
+
+### Release 2.0
+
 **The block is signed off.** `make signoff` from an empty build folder in a
 clean clone of commit 6902831 (runs/closure.rst, Sign-off run) gave
 `SIGNOFF PASS gpc: 27 passed; not applicable: lock, frozen, antenna,
@@ -63,6 +73,29 @@ record, is the first closure run's block, which is not signed off.
 | bench against the model | bit-exact | 13 of 13 bench items on the RTL, 20 of 20 gate-level runs | runs/closure.rst |
 | coverage | 90% lines and branches | signoff coverage passes | runs/closure.rst |
 | mutants | 26 of 30, 14 of 20 in control | signoff mutants passes; the same five survivors | runs/closure.rst, runs/mutant_survivors.rst |
+
+### Release 2.1
+
+**Release 2.1 is not signed off.** Its function is checked and passes; its
+physical ECO stage has run up to the route of the patch's nets, and no
+signoff run of level `gpc_stall` has been made on a final database yet.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| bench against the model | bit-exact | 15 of 15 bench items on the RTL, release 2.0's cases and the stall sets | `signoff run signoff/gpc_stall.toml --only design,bench`, patch of commit 9fd65bf |
+| stalled frame | goal 2,098 to 2,100 cycles | 2,099 cycles (`bench_stall_frame_cycles`) | same run |
+| four-pass frame | 3,950 cycles | 3,154 cycles | same run |
+| coverage, mutants | as release 2.0 | both pass; seven survivors (runs/mutant_survivors.rst) | `--only coverage,mutants`, same patch |
+| cells added | goal at most 3,200 (from the patch's 2,907) | 2,990 after the stage's repair | runs/eco_stall.rst |
+| new paths at placement | met at SS and FF | setup +0.44 ps at SS, hold +18.47 ps at FF, on placement parasitics | runs/eco_stall.rst |
+| scan | 16 balanced, non-inverting chains | chains of 1,281 (one of 1,282), four new flip-flops across leaf nets | runs/eco_stall.rst |
+
+Open for release 2.1: the route of the patch's nets to zero router markers,
+then finish, extraction, GDS and views, the signoff run of level `gpc_stall`
+with its own checks, `signoff run --release`, and `make stall-handoff`. The
+single clean `make signoff` of both levels on one commit, with its stage
+table, has not been run, so neither release has a sign-off run that includes
+the ECO (doc/design_review.rst, E2).
 
 ## Rebuilding the block
 
@@ -131,7 +164,8 @@ shows each back-end own check rejecting a bad database.
 | `make bench` | the testbench on the RTL through signoff |
 | `make synth`, `floorplan`, `place`, `clock-tree`, `cts`, `global-route`, `route`, `eco`, `finish`, `gds`, `views` | one stage of the flow, each saving a database under build/gpc/ |
 | `make trial` | the trial synthesis at one and two engines |
-| `make signoff` | every stage from a clean checkout to GDS and views, then `signoff run signoff/gpc.toml --record` (runs/signoff.csv) and the project's own checks |
+| `make signoff` | every stage of release 2.0 from a clean checkout to GDS and views, then release 2.1's ECO stage and views, then `signoff run --record` (runs/signoff.csv) and the project's own checks for both levels, side by side |
+| `make stall-source`, `make stall-TARGET` | the patched copy of the tree for release 2.1 (build/gpc_stall/src), and any target above run for release 2.1 in build/gpc_stall (for example `stall-finish`, `stall-views`, `stall-handoff`, `stall-signoff-level`) |
 | `make handoff`, `handoff-check`, `handoff-check-bad` | the hand-off folder with its manifest, its read-back, and each read-back rejecting a broken copy |
 | `make closure-reports`, `unit-picture` | hold buffers by class, worst paths, clock-pin slew at each corner; the placed cells by unit |
 
