@@ -30,6 +30,24 @@ foreach name $names {
     lappend to_route $net
   }
 }
+
+# Nets that an earlier session found in the way: their wires go, and they are routed with the patch
+set released {}
+if {[file exists $::env(ECO_RELEASED_NETS)]} {
+  set file [open $::env(ECO_RELEASED_NETS)]
+  set released [split [string trim [read $file]] "\n"]
+  close $file
+}
+foreach name $released {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $patch $name] || [$net getWire] eq "NULL"} {
+    error "released net $name is not a routed net outside the patch"
+  }
+  odb::dbWire_destroy [$net getWire]
+  dict set patch $name 1
+  lappend to_route $net
+}
+puts "Released by earlier sessions: [llength $released] nets"
 puts "Patch nets: [llength $names] listed, [llength $to_route] to route"
 
 # Global route of the patch nets
@@ -103,42 +121,36 @@ foreach point [$block getAccessPoints] {
 # points a pin let it find the free tracks.
 report_step "Detailed route"
 set access_points 8
-set end_iteration 5
+set end_iteration 10
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log -min_access_points $access_points \
   -droute_end_iter $end_iteration -verbose 1
 set violations [detailed_route_num_drvs]
 puts "Router violations: $violations"
 
 # Held nets in the way
-# A marker that the router cannot clear is a patch pin boxed in by a held net's wires. Such a net is routed again
-# with the patch, as the flow's own ECO stage does after DRT-1231, and the router runs again, twice at most.
-set released {}
-for {set round 1} {$violations && $round <= 2} {incr round} {
+# A marker that the router cannot clear is a patch pin boxed in by a held net's wires. Such a net is released, as
+# the flow's own ECO stage does after DRT-1231: the session adds it to the list and stops, and the next session
+# routes it with the patch from the start.
+if {$violations} {
   set file [open $reports/route_drc.rpt]
   set report [read $file]
   close $file
-  set found 0
+  set found {}
   foreach {- sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $report] {
-    foreach source $sources {
+    foreach source [split [string trim $sources] " "] {
       if {![regexp {^net:(.+)$} $source -> name] || $name in {VDD VSS}} continue
       set net [$block findNet $name]
-      if {$net eq "NULL" || ![$net isSpecial] || [dict exists $patch $name] || $name in $released} continue
-      foreach special [$net getSWires] {
-        odb::dbSWire_destroy $special
-      }
-      $net clearSpecial
-      lappend released $name
-      lappend to_route $net
-      incr found
+      if {$net eq "NULL" || ![$net isSpecial] || [dict exists $patch $name] || $name in $found} continue
+      lappend found $name
     }
   }
-  if {!$found} break
-  puts "Round $round: $found held nets released for the patch's pins"
-  global_route -congestion_report_file $reports/congestion_$round.rpt -verbose
-  detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/maze_$round.log \
-    -min_access_points $access_points -droute_end_iter $end_iteration -verbose 1
-  set violations [detailed_route_num_drvs]
-  puts "Router violations after round $round: $violations"
+  set file [open $::env(ECO_RELEASED_NETS) w]
+  foreach name [concat $released $found] {
+    puts $file $name
+  }
+  close $file
+  error "the patch nets' route leaves $violations violations, see $reports/route_drc.rpt;\
+    [llength $found] held nets released for the next session"
 }
 set file [open $::env(ECO_RELEASED_NETS) w]
 foreach name $released {
@@ -146,9 +158,7 @@ foreach name $released {
 }
 close $file
 puts "Held nets released: [llength $released]"
-if {$violations} {
-  error "the patch nets' route leaves $violations violations, see $reports/route_drc.rpt"
-}
+
 # The held nets are special here, so the antenna check sees the patch nets alone
 set antenna_nets [check_antennas -report_file $reports/antennas.txt]
 if {$antenna_nets} {

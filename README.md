@@ -153,7 +153,12 @@ closure run's records, took 1,491 s in all, so the extra threads gained
 nothing: global placement is most of the flow half, and its timing- and
 routability-driven passes run largely on one thread. CI stays at about 25
 minutes against the aim of 20, and no cut that keeps what it checks has been
-found.
+found. CI now also runs release 2.1's function checks beside release 2.0's:
+the variant's model tests and `signoff run signoff/gpc_stall.toml --only
+design,bench,coverage,mutants` on the patched copy (669 s for both levels'
+function half together), and the flow half went back to 7 threads
+(`CI_FLOW_CORES`) to leave the function half its cores. No CI run of this
+configuration has been timed in full.
 `make check-reset` and `make check-scan` run the project's own reset and scan
 simulations (about 5 and 7 minutes), `make own-checks` runs every own check
 on the final block (flow/check/own_checks.sh), and `make check-bad-inputs`
