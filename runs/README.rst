@@ -134,12 +134,12 @@ not traced).
      - 26,300 (routed)
      - :doc:`closure`
    * - ECO 1, stall stop: the patch on release 2.0's final database (release 2.1)
-     - 9fd65bf, with the route changes of the next commit
-     - patch, placement, scan stitching and repair of the patch's nets; route of the patch's nets with every other net held
+     - 9fd65bf to the repair, ec7b585 route (four sessions by hand)
+     - patch, placement, scan stitching and repair of the patch's nets; route of the patch's nets with every other net held; splice and compare
      - +0.44 (new paths, placement parasitics)
      - 0 (new paths)
      - +18.47 (FF, new paths, placement parasitics)
      - 0
-     - route not finished in this record
+     - 0 router markers; 4,963 nets rerouted, none outside the patch list and the 51 released nets
      - 2,990 cells added, 80 removed
      - :doc:`eco_stall`

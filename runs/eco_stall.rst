@@ -130,12 +130,42 @@ at 66 markers for two iterations, mostly M2 shorts at new cells' pins under
 held wires, and its next iteration, with larger boxes, took 11.5 minutes and
 44.3 GB of the machine's 47 GB for 46 markers. That run was stopped there.
 
-The route now runs the detailed router to iteration 5, releases every held
-net that a marker names (its wires are routed again with the patch, as
-release 2.0's own ECO stage does after DRT-1231), and runs the global and
-detailed router again, twice at most. The released nets are listed in
-build/gpc_stall/eco/released_nets.txt, and the compare step counts them apart
-from the patch list. The result of that route is not in this record.
+A session of the route now runs the detailed router to iteration 10. If
+markers are left, it adds every held net that a marker names to
+build/gpc_stall/eco/released_nets.txt and stops, and make starts the next
+session, three in all at most, in which those nets lose their wires and are
+routed with the patch from the start, as release 2.0's own ECO stage does
+after DRT-1231. The compare step counts the released nets apart from the
+patch list. A first form of this, which released the nets and routed again
+in the same session, stopped with DRT-0218 (guides not connected), since the
+second global route left the routed patch nets' guides unusable.
+
+The sessions of this build were run by hand with make's environment, each
+with the script as it stood then:
+
+======= ========== ========= ========= ======== =========
+session iteration  nets      markers   time (s) peak (GB)
+        limit      released  at its
+                   before it end
+======= ========== ========= ========= ======== =========
+1       5          0         93        1,896    32.6
+2       7          41        21        1,528    32.9
+3       10         48        3         1,721    32.7
+4       10         51        0         1,686    33.1
+======= ========== ========= ========= ======== =========
+
+Session 1's time includes a second round in the same session that stopped
+with DRT-0218. Session 3 ended with three M2 shorts, each between a patch net
+and a held net (one of them a gated clock leaf net), so make's cap on
+sessions was raised from three to five, and session 4 released those three.
+At about 28 minutes a session, five sessions would add over two hours to
+``make signoff``.
+
+Session 1 named 36 held nets, and five more whose names hold escaped
+brackets, which its Tcl list reading dropped and which the committed script
+reads. Its release list was written from its marker report by the committed
+rule before session 2. Of session 2's 21 markers, 14 were between a patch net
+and a held net, with 7 held nets named, and the rest between patch nets.
 
 Stage time and memory
 =====================
@@ -164,3 +194,39 @@ apply (place, stitch, repair)   423        7.0
 
 Release 2.0 took 2 h 7 min to its views. The route of the patch is timed
 under Route.
+
+Splice and compare
+==================
+
+flow/eco/splice.py copied the wiring of 4,883 nets (the patch nets of two
+pins or more and the released nets) into the patched database, and
+flow/eco/compare.py then compared every net's wiring and every cell with
+release 2.0's final database (build/gpc_stall/eco/reports/compare.txt)::
+
+    nets_rerouted                4963
+    nets_in_patch_list           4912
+    nets_released_for_the_route  51
+    nets_rerouted_outside_patch  0
+    cells_added                  2990
+    cells_removed                80
+    cells_moved                  0
+    cells_resized                0
+    fill_removed                 12714
+    fill_added                   1901
+
+Every net whose wiring differs is on the patch list or among the 51 released
+nets, and no release 2.0 cell moved or changed size. The detailed router left
+no marker and the antenna check none on the patch nets. Splice took 8 s and
+compare 40 s.
+
+The finish stage (``make VARIANT=stall BUILD=build/gpc_stall
+build/gpc_stall/final/gpc_final.odb``, which took the hand-run ECO database
+as up to date) passed its placement, macro, supply and routed-net checks and
+reports a design area of 26,636 um2 (50% utilization, against 26,300 um2 for
+release 2.0).
+
+Not run on this database yet: extraction, GDS and views, the signoff
+run of level ``gpc_stall`` and its own checks (scan shift, floorplan and scan
+check, insertion delay, SLVT share, hold at the SRAM inputs and in shift,
+reset simulation, bank-to-engine), timing on extracted parasitics, and the
+hand-off. The timing figures above are on placement parasitics only.

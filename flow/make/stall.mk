@@ -90,16 +90,16 @@ $(PATCHED_DATABASE): $(ECO_FOLDER)/apply_inputs.sha256
 $(PATCH_NETS) $(TREE_SCAN_CHAIN_FILE): $(PATCHED_DATABASE)
 
 # Patch nets routed in a scratch copy, spliced into the patched database, and the wiring compared with release 2.0's
-# A route session that leaves markers names the held nets in their way and stops; the next one, three in all at
+# A route session that leaves markers names the held nets in their way and stops; the next one, five in all at
 # most, routes those nets with the patch.
 $(ECO_DATABASE): $(ECO_FOLDER)/route_inputs.sha256
 	rm -f $(RELEASED_NETS) $(ECO_FOLDER)/route_*.log
-	for session in 1 2 3; do \
+	for session in 1 2 3 4 5; do \
 	  ECO_PATCHED_DATABASE=$(PATCHED_DATABASE) ECO_PATCH_NETS=$(PATCH_NETS) ECO_ROUTED_DATABASE=$(SCRATCH_DATABASE) \
 	    ECO_RELEASED_NETS=$(RELEASED_NETS) STAGE_REPORTS=$(ECO_FOLDER)/route_reports \
 	    $(call TIMED_AS,eco_route) openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/eco/route.tcl \
 	    > $(ECO_FOLDER)/route_$$session.log && { cp $(ECO_FOLDER)/route_$$session.log $(ECO_FOLDER)/route.log; break; }; \
-	  grep -q 'held nets released for the next session' $(ECO_FOLDER)/route_$$session.log && [ $$session -lt 3 ] || exit 1; \
+	  grep -q 'held nets released for the next session' $(ECO_FOLDER)/route_$$session.log && [ $$session -lt 5 ] || exit 1; \
 	done
 	ECO_PATCHED_DATABASE=$(PATCHED_DATABASE) ECO_ROUTED_DATABASE=$(SCRATCH_DATABASE) ECO_PATCH_NETS=$(PATCH_NETS) \
 	  ECO_RELEASED_NETS=$(RELEASED_NETS) ECO_DATABASE=$@ $(call TIMED_AS,eco_splice) openroad -python -no_splash -exit flow/eco/splice.py \

@@ -76,9 +76,12 @@ record, is the first closure run's block, which is not signed off.
 
 ### Release 2.1
 
-**Release 2.1 is not signed off.** Its function is checked and passes; its
-physical ECO stage has run up to the route of the patch's nets, and no
-signoff run of level `gpc_stall` has been made on a final database yet.
+**Release 2.1 is not signed off.** Its function is checked and passes, and
+its ECO stage has made the variant's database (runs/eco_stall.rst): 2,990
+cells added and 80 removed, no release 2.0 cell moved or resized, 4,963 nets
+rerouted against a patch list of 4,912 and 51 held nets released for the
+route, none outside those, and no router marker. No signoff run of level
+`gpc_stall` has been made on it yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -90,8 +93,8 @@ signoff run of level `gpc_stall` has been made on a final database yet.
 | new paths at placement | met at SS and FF | setup +0.44 ps at SS, hold +18.47 ps at FF, on placement parasitics | runs/eco_stall.rst |
 | scan | 16 balanced, non-inverting chains | chains of 1,281 (one of 1,282), four new flip-flops across leaf nets | runs/eco_stall.rst |
 
-Open for release 2.1: the route of the patch's nets to zero router markers,
-then finish, extraction, GDS and views, the signoff run of level `gpc_stall`
+Open for release 2.1: finish, extraction, GDS and views of the ECO
+database, timing on extracted parasitics, the signoff run of level `gpc_stall`
 with its own checks, `signoff run --release`, and `make stall-handoff`. The
 single clean `make signoff` of both levels on one commit, with its stage
 table, has not been run, so neither release has a sign-off run that includes
