@@ -225,6 +225,18 @@ as up to date) passed its placement, macro, supply and routed-net checks and
 reports a design area of 26,636 um2 (50% utilization, against 26,300 um2 for
 release 2.0).
 
+``signoff run signoff/gpc_stall.toml --only frozen -j 4`` on the finished
+database then gave::
+
+    PASS  frozen       6 of 6 items passed, 178 s
+            note: placement: frozen.except allows 80 changes
+    figures: cells_added=2990 cells_removed=80 cells_resized=0 cells_moved=0 nets_rerouted=4963
+
+A first run also listed ``FILLER_*`` under except and failed on it, since
+signoff does not count fill as placement; the entry is gone. cells_added is
+inside its goal of 3,200, which the goals check of a whole run has still to
+judge.
+
 Not run on this database yet: extraction, GDS and views, the signoff
 run of level ``gpc_stall`` and its own checks (scan shift, floorplan and scan
 check, insertion delay, SLVT share, hold at the SRAM inputs and in shift,

@@ -29,9 +29,9 @@ sdc = ["constraints/gpc_shift.sdc"]
 [frozen]
 start = "build/gpc/final/gpc_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# The exceptions are the fill that gave way to the patch's cells, and the 80 cells of the old cones that the patch
-# left without a load (build/gpc_stall/eco/reports/removed_cells.txt)
-except = ["FILLER_*", "_100098_", "_100102_", "_093052_", "_093043_", "_093010_", "_100110_", "_093064_",
+# The exceptions are the 80 cells of the old cones that the patch left without a load
+# (build/gpc_stall/eco/reports/removed_cells.txt); fill is not counted as placement
+except = ["_100098_", "_100102_", "_093052_", "_093043_", "_093010_", "_100110_", "_093064_",
           "_093061_", "_093069_", "_093067_", "_093072_", "_093070_", "_093075_", "_093078_", "_093082_",
           "_093084_", "_093003_", "_093158_", "_100319_", "place4933", "place4953", "_100091_", "_100097_",
           "_093002_", "_093042_", "_093009_", "_100109_", "_093063_", "_093060_", "_093068_", "_093066_",
@@ -42,7 +42,7 @@ except = ["FILLER_*", "_100098_", "_100102_", "_093052_", "_093043_", "_093010_"
           "_093007_", "_100107_", "_093050_", "_093058_", "_093047_", "_093039_", "_093046_", "_093022_",
           "_100106_", "_093055_", "_093057_", "_093037_", "_093056_", "_093029_", "_093036_", "_093028_",
           "_093035_"]
-reason = "a functional ECO on release 2.0's routed block: ports, pins and outline stay and no release 2.0 cell moves; fill gives way where a new cell goes, and the cells that the patch leaves without a load are removed; the clock tree is not kept because the new flip-flops join its leaf nets"
+reason = "a functional ECO on release 2.0's routed block: ports, pins and outline stay and no release 2.0 cell moves; the cells that the patch leaves without a load are removed; the clock tree is not kept because the new flip-flops join its leaf nets"
 
 # Frame 0xA2 of set stall stalls in pass 2 under pass limit 8. Release 2.0's four-pass frame takes 3,154 cycles,
 # and the scheduler's pass is 66 slots of 8 cycles, so two passes take 3,154 - 2 x 528 = 2,098; the range allows two

@@ -80,8 +80,9 @@ record, is the first closure run's block, which is not signed off.
 its ECO stage has made the variant's database (runs/eco_stall.rst): 2,990
 cells added and 80 removed, no release 2.0 cell moved or resized, 4,963 nets
 rerouted against a patch list of 4,912 and 51 held nets released for the
-route, none outside those, and no router marker. No signoff run of level
-`gpc_stall` has been made on it yet.
+route, none outside those, and no router marker. Of signoff, only its
+frozen check has run on it (`--only frozen`: PASS, 6 of 6 items); no whole
+signoff run of level `gpc_stall` has been made yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
