@@ -237,7 +237,22 @@ signoff does not count fill as placement; the entry is gone. cells_added is
 inside its goal of 3,200, which the goals check of a whole run has still to
 judge.
 
-Not run on this database yet: extraction, GDS and views, the signoff
+After extraction (``make`` of the variant's SPEF and GDS),
+``signoff run signoff/gpc_stall.toml --only slack -j 12`` gave::
+
+    fail setup/func/SS: -0.0968 ns, u_scheduler.check_row_q/QN to u_network.lane_differs_q[3]/D; 18 of 44548 endpoints miss, by 0.6656 ns in all
+    fail hold/func/FF: -0.01408 ns, u_bank_2.wdata_q[22]/QN to u_network.lane_differs_q[6]/SI; 2 of 44548 endpoints miss
+    fail hold/shift/FF: -0.01408 ns, the same path
+    figures: period_ns=0.893 setup_slack_ns=-0.0968 hold_slack_ns=-0.01408
+
+So the new paths that met at placement by under 1 ps miss by 97 ps once
+routed and extracted: the compare strobe's fan-out from the scheduler to the
+eight lanes, whose repair buffers were placed on estimates. The hold miss is
+the scan link into a flip-flop that joined a leaf net across from its chain
+neighbours' (Placement and scan). Both are open, and the fix is the next
+work: repair of the patch's nets on the routed database, as a scripted step.
+
+Not run on this database yet: views, the whole signoff
 run of level ``gpc_stall`` and its own checks (scan shift, floorplan and scan
 check, insertion delay, SLVT share, hold at the SRAM inputs and in shift,
 reset simulation, bank-to-engine), timing on extracted parasitics, and the

@@ -94,8 +94,10 @@ signoff run of level `gpc_stall` has been made yet.
 | new paths at placement | met at SS and FF | setup +0.44 ps at SS, hold +18.47 ps at FF, on placement parasitics | runs/eco_stall.rst |
 | scan | 16 balanced, non-inverting chains | chains of 1,281 (one of 1,282), four new flip-flops across leaf nets | runs/eco_stall.rst |
 
-Open for release 2.1: finish, extraction, GDS and views of the ECO
-database, timing on extracted parasitics, the signoff run of level `gpc_stall`
+Open for release 2.1: timing, which `signoff run --only slack` on the
+extracted ECO database fails (setup -96.8 ps at SS on the compare strobe's
+fan-out to the lanes, 18 endpoints; hold -14.1 ps at FF on one new scan
+link; runs/eco_stall.rst), the views, the whole signoff run of level `gpc_stall`
 with its own checks, `signoff run --release`, and `make stall-handoff`. The
 single clean `make signoff` of both levels on one commit, with its stage
 table, has not been run, so neither release has a sign-off run that includes
