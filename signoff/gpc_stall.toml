@@ -52,9 +52,9 @@ figure = "bench_stall_frame_cycles"
 min = 2098
 max = 2100
 
-# The patch copies 2,843 cells and adds 32 flip-flops (build/gpc_stall/eco/patch/patch.json), and each flip-flop
-# brings a chain inverter, 2,907 cells in all. The ceiling allows a tenth more for the buffers and sizes of the
+# The patch copies 2,494 cells and adds 32 flip-flops (build/gpc_stall/eco/patch/patch.json), and each flip-flop
+# brings a chain inverter, 2,558 cells in all. The ceiling allows a tenth more for the buffers and sizes of the
 # stage's own repair of the patch's nets.
 [[goal]]
 figure = "cells_added"
-max = 3200
+max = 2814

@@ -417,10 +417,11 @@ report_step "Placement targets"
 set targets [place_new_cells $new_cells]
 
 # Scan chains
-# Each new flip-flop goes into one of the shortest chains, between neighbours A and B on one leaf clock net
-# under the flip-flop's clock gate, the pair nearest its target. A's link (with any hold buffers on it) then feeds
-# the new flip-flop, whose QN reaches B through an inverter: SDFH has QN only, and the extra inversion keeps the
-# chain's end cell valid for its new length.
+# Each new flip-flop stays at its target, beside its logic, and goes into a chain between two consecutive
+# neighbours A and B. A's link (with any hold buffers on it) then feeds the new flip-flop, whose QN reaches B through
+# an inverter: SDFH has QN only, and the extra inversion keeps the chain's end cell valid for its new length.
+# A first version placed each new flip-flop among the sinks of a leaf net that two neighbours shared, up to 180 um
+# from its logic, and its data nets, stretched so, were 97 ps short at SS once routed and extracted.
 report_step "Scan chains"
 set chains {}
 set file [open $::env(ECO_CHAIN_FILE)]
@@ -491,18 +492,14 @@ proc check_link {a b} {
   }
 }
 
-proc shortest_chains {chains} {
-  set lengths [lmap {index chain} $chains {dict get $chain length}]
-  set shortest [tcl::mathfunc::min {*}$lengths]
-  return [lmap {index chain} $chains {if {[dict get $chain length] != $shortest} continue; set index}]
-}
 set lengths [lmap {index chain} $chains {dict get $chain length}]
 if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   error "chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flip-flops are not balanced to begin\
     with"
 }
 
-# Neighbour pairs that a chain offers, by the clock source of their leaf net: {position A B leaf x y} each
+# Consecutive neighbours that a chain offers: {position A B leaf x y} each, where leaf is the leaf clock net that A
+# and B share, or "" where they sit on two leaf nets
 proc chain_pairs {names} {
   set pairs {}
   for {set position 0} {$position < [llength $names] - 1} {incr position} {
@@ -512,95 +509,170 @@ proc chain_pairs {names} {
     set a [find_inst [lindex $names $position]]
     set b [find_inst [lindex $names $position+1]]
     set clock [[$a findITerm CLK] getNet]
-    if {$clock eq "NULL" || [[$b findITerm CLK] getNet] eq "NULL" || [[[$b findITerm CLK] getNet] getId] != [$clock getId]} {
-      continue
+    set b_clock [[$b findITerm CLK] getNet]
+    set leaf ""
+    if {$clock ne "NULL" && $b_clock ne "NULL" && [$b_clock getId] == [$clock getId]} {
+      set leaf $clock
     }
     lassign [placed_centre $a] ax ay
     lassign [placed_centre $b] bx by
-    dict lappend pairs [clock_source $clock] [list $position $a $b $clock [expr {($ax + $bx) / 2.0}] [expr {($ay + $by) / 2.0}]]
+    lappend pairs [list $position $a $b $leaf [expr {($ax + $bx) / 2.0}] [expr {($ay + $by) / 2.0}]]
   }
   return $pairs
 }
 
-proc pairs_under {pairs gate} {
-  set found {}
-  dict for {source members} $pairs {
-    if {[under_gate $source $gate]} {
-      lappend found {*}$members
-    }
-  }
-  return $found
-}
-
-# The flip-flop with the fewest shortest chains open to it goes first, and more new flip-flops than short chains go
-# round again into the chains that are then shortest, so the lengths stay within one.
-set chain_pairs {}
+# Every chained flip-flop's leaf clock net, clock source and place, for the leaf net nearest a new flip-flop
+set leaf_sinks {}
 dict for {index chain} $chains {
-  dict set chain_pairs $index [chain_pairs [dict get $chain flops]]
+  foreach name [dict get $chain flops] {
+    if {[string match "inverter *" $name]} continue
+    set inst [find_inst $name]
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL"} continue
+    lassign [placed_centre $inst] x y
+    lappend leaf_sinks [list $clock [clock_source $clock] $x $y]
+  }
 }
-set insertions {}
-set links {}
-set pending $new_flops
-while {[llength $pending]} {
-  set open_chains [shortest_chains $chains]
-  set choice {}
-  foreach item $pending {
-    set options [lmap index $open_chains {
-      if {![llength [pairs_under [dict get $chain_pairs $index] [lindex $item 1]]]} continue
-      set index
-    }]
-    if {[llength $options] && (![llength $choice] || [llength $options] < [llength [lindex $choice 1]])} {
-      set choice [list $item $options]
-    }
-  }
-  # A short chain with no leaf net of the flop's clock takes it between two neighbours on one leaf net of their
-  # own, and the flop joins the nearest leaf net of its clock, so its shift paths cross leaf nets
-  set crossing 0
-  if {![llength $choice]} {
-    set choice [list [lindex $pending 0] $open_chains]
-    set crossing 1
-  }
-  lassign $choice item options
-  set pending [lsearch -all -inline -not -exact $pending $item]
-  lassign $item flop gate
-  lassign [dict get $targets [$flop getName]] x y
+proc nearest_leaf {gate x y} {
   set best {}
-  foreach index $options {
-    set pairs [expr {$crossing ? [concat {*}[dict values [dict get $chain_pairs $index]]] \
-      : [pairs_under [dict get $chain_pairs $index] $gate]}]
-    foreach pair $pairs {
-      lassign $pair position a b clock pair_x pair_y
-      set distance [expr {abs($pair_x - $x) + abs($pair_y - $y)}]
-      if {![llength $best] || $distance < [lindex $best 0]} {
-        set best [list $distance $index $position $a $b $clock $pair_x $pair_y]
-      }
+  foreach sink $::leaf_sinks {
+    lassign $sink clock source sink_x sink_y
+    if {![under_gate $source $gate]} continue
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $clock]
     }
   }
   if {![llength $best]} {
-    error "no pair of neighbours on one leaf clock net in the shortest chains $open_chains"
+    error "no leaf clock net under the clock gate '$gate' in any chain"
   }
-  lassign $best distance index position a b clock site_x site_y
-  check_link $a $b
-  if {$crossing} {
-    set nearest {}
-    dict for {other pairs} $chain_pairs {
-      foreach pair [pairs_under $pairs $gate] {
-        lassign $pair - - - leaf pair_x pair_y
-        set leaf_distance [expr {abs($pair_x - $site_x) + abs($pair_y - $site_y)}]
-        if {![llength $nearest] || $leaf_distance < [lindex $nearest 0]} {
-          set nearest [list $leaf_distance $leaf $pair_x $pair_y]
-        }
+  return [lindex $best 1]
+}
+
+# A pair costs a new flip-flop its distance from the flip-flop's target, the length of the scan wires into and out
+# of it. A pair on one leaf net under the flip-flop's clock gate and within reach lets the flip-flop join that leaf
+# net, so that its shift paths stay inside it; any other pair costs a crossing as well, since the flip-flop then
+# joins the leaf net of its clock nearest its target and its shift paths cross leaf nets, as the chains' own do
+# between their segments, with the stage's hold repair on them.
+set leaf_reach [expr {15 * $units}]
+set crossing_cost [expr {1000.0 * $units}]
+proc pair_cost {pair gate x y} {
+  lassign $pair - - - leaf pair_x pair_y
+  set distance [expr {abs($pair_x - $x) + abs($pair_y - $y)}]
+  set inside [expr {$leaf ne "" && $distance <= $::leaf_reach && [under_gate [clock_source $leaf] $gate]}]
+  return [list [expr {$distance + ($inside ? 0 : $::crossing_cost)}] $inside]
+}
+proc best_pair {pairs gate x y} {
+  set best {}
+  foreach pair $pairs {
+    lassign [pair_cost $pair $gate $x $y] cost inside
+    if {![llength $best] || $cost < [lindex $best 0]} {
+      set best [list $cost $inside $pair]
+    }
+  }
+  return $best
+}
+
+# Chain lengths stay within one: with every chain's length and the new flip-flops added up, each chain ends at the
+# floor of the mean or one above it, and only as many chains as the remainder end above.
+set chain_pairs {}
+set capacity {}
+set total [llength $new_flops]
+dict for {index chain} $chains {
+  dict set chain_pairs $index [chain_pairs [dict get $chain flops]]
+  incr total [dict get $chain length]
+}
+set floor_length [expr {$total / [dict size $chains]}]
+set spare [expr {$total % [dict size $chains]}]
+dict for {index chain} $chains {
+  set room [expr {$floor_length - [dict get $chain length]}]
+  if {$room < -1 || ($room == -1 && [incr spare -1] < 0)} {
+    error "chain $index of [dict get $chain length] flip-flops cannot stay within one of the others"
+  }
+  dict set capacity $index [expr {max($room, 0)}]
+}
+
+# Assignment: costs on the chains as they stand, the flip-flop whose best chain beats its second by most goes first,
+# then a swap of two flip-flops' chains is taken while it lowers the total
+set costs {}
+foreach item $new_flops {
+  lassign $item flop gate
+  lassign [dict get $targets [$flop getName]] x y
+  dict for {index pairs} $chain_pairs {
+    dict set costs [$flop getName] $index [lindex [best_pair $pairs $gate $x $y] 0]
+  }
+}
+proc open_chain {index} {
+  return [expr {[dict get $::capacity $index] > 0 || $::spare > 0}]
+}
+proc take_chain {index} {
+  if {[dict get $::capacity $index] > 0} {
+    dict incr ::capacity $index -1
+  } else {
+    incr ::spare -1
+  }
+}
+set assigned {}
+set pending $new_flops
+while {[llength $pending]} {
+  set pick {}
+  foreach item $pending {
+    set name [[lindex $item 0] getName]
+    set ranked [lsort -real -index 1 [lmap {index cost} [dict get $costs $name] {
+      if {![open_chain $index]} continue
+      list $index $cost
+    }]]
+    if {![llength $ranked]} {
+      error "no chain left open for $name"
+    }
+    set regret [expr {[llength $ranked] > 1 ? [lindex $ranked 1 1] - [lindex $ranked 0 1] : 1e30}]
+    if {![llength $pick] || $regret > [lindex $pick 0]} {
+      set pick [list $regret $item [lindex $ranked 0 0]]
+    }
+  }
+  lassign $pick - item index
+  take_chain $index
+  dict set assigned [[lindex $item 0] getName] $index
+  set pending [lsearch -all -inline -not -exact $pending $item]
+}
+set swapped 1
+set swaps 0
+while {$swapped} {
+  set swapped 0
+  set names [dict keys $assigned]
+  foreach first $names {
+    foreach second $names {
+      set i [dict get $assigned $first]
+      set j [dict get $assigned $second]
+      if {$i == $j} continue
+      set gain [expr {[dict get $costs $first $i] + [dict get $costs $second $j] - [dict get $costs $first $j] -
+        [dict get $costs $second $i]}]
+      if {$gain > 0} {
+        dict set assigned $first $j
+        dict set assigned $second $i
+        set swapped 1
+        incr swaps
       }
     }
-    if {![llength $nearest]} {
-      error "no leaf clock net under the clock gate of [$flop getName] in any chain"
-    }
-    lassign $nearest - clock site_x site_y
   }
+}
+puts "Scan assignment: [llength $new_flops] new flip-flops, $swaps swaps after the first pass"
 
-  # The flop sits among the sinks of its leaf net, so the leaf keeps its extent; its data nets stretch instead
-  place_at $flop [expr {round($site_x)}] [expr {round($site_y)}]
-  dict set targets [$flop getName] [list [expr {round($site_x)}] [expr {round($site_y)}]]
+set insertions {}
+set links {}
+set crossings 0
+foreach item $new_flops {
+  lassign $item flop gate
+  set index [dict get $assigned [$flop getName]]
+  lassign [dict get $targets [$flop getName]] x y
+  lassign [best_pair [dict get $chain_pairs $index] $gate $x $y] cost inside pair
+  lassign $pair position a b leaf pair_x pair_y
+  set distance [expr {abs($pair_x - $x) + abs($pair_y - $y)}]
+  check_link $a $b
+  set clock [expr {$inside ? $leaf : [nearest_leaf $gate $x $y]}]
+  if {!$inside} {
+    incr crossings
+  }
 
   set link [[$b findITerm SI] getNet]
   [$b findITerm SI] disconnect
@@ -626,10 +698,12 @@ while {[llength $pending]} {
   dict set chains $index flops $names
   dict set chains $index length [expr {[dict get $chains $index length] + 1}]
   dict set chain_pairs $index [chain_pairs $names]
-  lappend insertions [format "%s: chain %d between %s and %s%s, on %s (%s), %.1f um from its target" [$flop getName] \
-    $index [$a getName] [$b getName] [expr {$crossing ? " (across leaf nets)" : ""}] [$clock getName] \
+  lappend insertions [format "%s: chain %d between %s and %s%s, on %s (%s), scan wires %.1f um from the pair" \
+    [$flop getName] $index [$a getName] [$b getName] [expr {$inside ? "" : " (across leaf nets)"}] [$clock getName] \
     [clock_source $clock] [expr {$distance / $units}]]
 }
+puts "Scan chains: [expr {[llength $new_flops] - $crossings}] new flip-flops inside their neighbours' leaf net,\
+  $crossings across leaf nets"
 foreach line $insertions {
   puts $line
 }
@@ -970,25 +1044,80 @@ report_step "Legal placement"
 set moves [legalize $new_cells $targets]
 
 # Sizing and buffering of the patch alone
-# Every release 2.0 instance and net is held, so the resizer can only size the patch's cells and buffer its nets.
+# Every release 2.0 instance is held, and every release 2.0 net whose pins are as they were, so the resizer can only
+# size the patch's cells and buffer the nets that the patch made or changed. A release 2.0 net that gained the
+# patch's loads is buffered with them: held in a first version, such nets came out of routing with a slew of 354 ps
+# against the limit of 320, and a new scan link that joined one could take no hold buffer (-14.1 ps at FF).
 report_step "Timing repair"
 set held {}
+set free_nets {}
 foreach inst [$block getInsts] {
   if {[dict exists $base_cells [$inst getName]] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held $inst
   }
 }
+# Loads on a held cell pin stop the resizer from buffering (RSZ-3006), so a release 2.0 net with loads of its own
+# stays held even where the patch added loads; those whose new loads overload them get a buffer of their own below.
+proc base_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $::base_cells [[$iterm getInst] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+proc new_loads {net} {
+  return [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [dict exists $::base_cells [[$iterm getInst] getName]]} continue
+    set iterm
+  }]
+}
+set loaded_held {}
 foreach net [$block getNets] {
-  if {[dict exists $base_nets [$net getName]] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held $net
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $base_nets $name] && ([dict get $base_nets $name] eq [net_pins $net] || [base_loads $net])} {
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+    if {[llength [new_loads $net]]} {
+      lappend loaded_held $net
+    }
+  } else {
+    lappend free_nets $name
   }
 }
 set_stage_parasitics
 set_dont_use $dont_use_cells
 read_flow_constraints $flow_sdc $scan_enable
 estimate_parasitics -placement
+
+# The patch's nets are routed around release 2.0's held wiring, so their wires come out longer than placement
+# estimates: in a first version, paths that met at placement by under 1 ps read 63 ps more data delay once routed
+# and extracted. The repair sees the patch's wire delays derated by a quarter, late and early, and keeps margins of
+# its own on top.
+set patch_wire_derate 0.25
+set patch_setup_margin_ps 10
+set patch_hold_margin_ps 25
+set free_names {}
+foreach name $free_nets {
+  dict set free_names $name 1
+}
+set sta_nets {}
+set free_sta_nets {}
+foreach net [get_nets *] {
+  set db_net [sta::sta_to_db_net $net]
+  dict set sta_nets [$db_net getId] $net
+  if {[dict exists $free_names [$db_net getName]]} {
+    lappend free_sta_nets $net
+  }
+}
+puts "Repair: [llength $free_nets] nets free to the resizer, [llength $free_sta_nets] found by the timer"
+set_timing_derate -late -net_delay [expr {1 + $patch_wire_derate}] $free_sta_nets
+set_timing_derate -early -net_delay [expr {1 - $patch_wire_derate}] $free_sta_nets
 
 proc new_cell_pins {} {
   set cells [lmap cell [get_cells *] {
@@ -1015,12 +1144,61 @@ report_new_paths $reports before_repair
 # As the flow's repair_stage_timing, less the moves that put a pin onto another net: swapping a new cell's inputs,
 # cloning it or taking out a new buffer can join a held net, which stops the resizer (ODB-0373, seen on a trial
 # patch with pin swaps).
-repair_design
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10000 -skip_pin_swap -skip_gate_cloning \
-  -skip_buffer_removal -verbose
+repair_design -slew_margin 15 -cap_margin 15
+
+# A held net whose slew, with the patch's loads on it, passes the repair's own 85% of the 320 ps limit: its new
+# loads move to a buffer beside its driver, whose output net is the patch's to repair. In a first version, with
+# every release 2.0 net held, release 2.0's count register drove the repeat test's new loads at 354 ps once routed.
+set isolated 0
+set slowest 0
+set slew_limit_ps [expr {0.85 * 320}]
+foreach net $loaded_held {
+  if {![dict exists $sta_nets [$net getId]]} {
+    error "held net [$net getName] is not found by the timer"
+  }
+  set worst 0
+  foreach pin [get_pins -of_objects [dict get $sta_nets [$net getId]]] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  set slowest [expr {max($slowest, $worst)}]
+  if {$worst <= $slew_limit_ps} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "held net [$net getName] has no driver"
+  }
+  incr isolated
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] eco_isolate_$isolated]
+  set output [odb::dbNet_create $block eco_isolate_${isolated}_net]
+  $net setDoNotTouch 0
+  foreach iterm [new_loads $net] {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  $net setDoNotTouch 1
+  [$buffer findITerm Y] connect $output
+  lassign [pin_point $driver] x y
+  place_at $buffer $x $y
+  dict set targets [$buffer getName] [list $x $y]
+  lappend new_cells $buffer
+  puts [format "Isolated the new loads of %s (%.0f ps) behind %s" [$net getName] $worst [$buffer getName]]
+}
+puts "Isolation buffers: $isolated of [llength $loaded_held] held nets with new loads, slowest slew $slowest ps"
+# Slews are read in the SDC's picoseconds; a worst slew under one would mean another unit, and no net isolated
+if {[llength $loaded_held] && $slowest < 1} {
+  error "the held nets' slews read at most $slowest, not in picoseconds"
+}
+if {$isolated} {
+  set_timing_derate -late -net_delay [expr {1 + $patch_wire_derate}] [get_nets eco_isolate_*]
+  set_timing_derate -early -net_delay [expr {1 - $patch_wire_derate}] [get_nets eco_isolate_*]
+  estimate_parasitics -placement
+  repair_design -slew_margin 15 -cap_margin 15
+}
+repair_timing -setup -setup_margin $patch_setup_margin_ps -repair_tns 100 -max_passes 10000 -skip_pin_swap \
+  -skip_gate_cloning -skip_buffer_removal -verbose
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_R */HB*_ASAP7_75t_L}]
-repair_timing -hold -hold_margin $hold_margin_ps -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $patch_hold_margin_ps -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $dont_use_cells
 foreach item $held {
@@ -1109,7 +1287,8 @@ close $out
 
 set out [open $reports/figures.txt w]
 foreach {key value} [list cells_added $cells_added cells_removed [llength $removed] fill_removed $fill_removed \
-    fill_added $fill_added patch_nets [llength $patch_nets] patch_nets_removed $gone flops_added [llength $new_flops]] {
+    fill_added $fill_added patch_nets [llength $patch_nets] patch_nets_removed $gone flops_added [llength $new_flops] \
+    isolation_buffers $isolated scan_crossings $crossings] {
   puts [format "%-20s %s" $key $value]
   puts $out "$key $value"
 }
