@@ -211,6 +211,22 @@ signoff-level:
 	  ( $(call TIMED_AS,own-checks$(VARIANT)) $(MAKE) own-checks NUM_CORES=$(SIGNOFF_CORES) > $(BUILD)/own_checks.log 2>&1 ) & \
 	  checks=$$!; \
 	  $(call TIMED_AS,signoff-run$(VARIANT)) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
+	  $(if $(VARIANT),$(MAKE) equiv-points NUM_CORES=$(SIGNOFF_CORES) > $(BUILD)/equiv_points.log 2>&1 || status=1;) \
 	  wait $$checks || status=1; \
-	  cat $(BUILD)/own_checks.log; \
+	  cat $(BUILD)/own_checks.log $(if $(VARIANT),$(BUILD)/equiv_points.log); \
 	  exit $$status
+
+# Own check that stands in for signoff's equiv on the registers that it leaves undecided on the variant
+# (signoff/pending): each is proved on its own from the points that the level's signoff run wrote
+EQUIV_POINTS_DIR := $(BUILD)/checks/equiv_points
+EQUIV_POINTS := build/signoff/$(notdir $(basename $(SIGNOFF_CONFIG)))/equiv/points.txt
+.PHONY: equiv-points
+equiv-points: $(FINAL_DATABASE) $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_POINTS_DIR)
+	mkdir -p $(EQUIV_POINTS_DIR)
+	DATABASE=$(FINAL_DATABASE) OUT=$(EQUIV_POINTS_DIR)/final_netlist.txt \
+	  openroad -no_init -no_splash -exit flow/eco/netlist_dump.tcl > $(EQUIV_POINTS_DIR)/dump.log
+	NETLIST=$(SYNTH_NETLIST) OUT=$(EQUIV_POINTS_DIR)/synth_netlist.txt \
+	  openroad -no_init -no_splash -exit flow/eco/netlist_dump.tcl >> $(EQUIV_POINTS_DIR)/dump.log
+	NUM_CORES=$(NUM_CORES) python3 flow/check/equiv_points.py $(EQUIV_POINTS) $(EQUIV_POINTS_DIR)/final_netlist.txt \
+	  $(EQUIV_POINTS_DIR)/synth_netlist.txt $(EQUIV_POINTS_DIR)/work

@@ -16,3 +16,8 @@ check-scan: $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST) $(TREE_SCAN_CHAIN
 .PHONY: check-bad-inputs
 check-bad-inputs: $(BUILD)/cts/$(BLOCK)_tree.odb
 	DATABASE=$< tests/own_checks/run.sh
+
+# The equiv points check on two inputs that it must reject, with the netlist dumps of release 2.1's patch step
+.PHONY: check-equiv-points-bad
+check-equiv-points-bad:
+	tests/own_checks/equiv_points_bad.sh
