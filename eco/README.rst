@@ -37,9 +37,12 @@ flow/eco/patch.py            compares both netlists endpoint by endpoint
                              the endpoints that changed and of the new
                              registers, copied from the variant's netlist
 flow/eco/apply.tcl           adds them to release 2.0's database with every
-                             release 2.0 cell locked, removes the cells left
-                             without a load, stitches the new flip-flops into
-                             the scan chains and repairs the patch's own nets
+                             release 2.0 cell locked and clear of its wiring,
+                             removes the cells left without a load, stitches
+                             the new flip-flops into the scan chains, puts a
+                             buffer in front of the new loads of release 2.0
+                             nets that they overload, and repairs the patch's
+                             own nets on pessimistic wires
 flow/eco/route.tcl,          routes the patch nets in a scratch copy in which
 splice.py, compare.py        every other net is held as special wiring,
                              copies the new wiring back and checks that no

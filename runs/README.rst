@@ -133,13 +133,33 @@ not traced).
      - 0 router markers; signoff routing and DRC deck pass
      - 26,300 (routed)
      - :doc:`closure`
-   * - ECO 1, stall stop: the patch on release 2.0's final database (release 2.1)
+   * - ECO 1, stall stop, first build (release 2.1)
      - 9fd65bf to the repair, ec7b585 route (four sessions by hand)
      - patch, placement, scan stitching and repair of the patch's nets; route of the patch's nets with every other net held; splice and compare
-     - +0.44 (new paths, placement parasitics)
-     - 0 (new paths)
-     - +18.47 (FF, new paths, placement parasitics)
+     - -96.8 (signoff, extracted; 18 endpoints)
+     - -665.6
+     - -14.1 (FF, signoff, extracted)
      - 0
      - 0 router markers; 4,963 nets rerouted, none outside the patch list and the 51 released nets
-     - 2,990 cells added, 80 removed
+     - 26,636 (2,990 cells added, 80 removed)
+     - :doc:`eco_stall`
+   * - ECO 1, second build
+     - 1ea430d, by make
+     - lane compare strobes at the lane's end, new flip-flops at their logic, held nets with new loads isolated on slew
+     - -29.5 (signoff, extracted; 23 endpoints)
+     - -308.4
+     - met (FF, signoff, extracted)
+     - 0
+     - 0 router markers; 4,633 nets rerouted; signoff lvs: 18 shorts under held M2
+     - 2,692 cells added, 80 removed
+     - :doc:`eco_stall`
+   * - ECO 1, third build
+     - patch a44c16f, scripts 8dda550, by make
+     - new cells clear held M2; isolation on slack too; setup repair on scaled wires
+     - -15.8 (signoff, extracted; 9 endpoints, release 2.0's own reset paths)
+     - -75.3
+     - +2.9 (FF, signoff, extracted)
+     - 0
+     - 0 router markers; 4,641 nets rerouted, none outside the patch list and the 42 released nets; signoff lvs passes
+     - 26,645 (2,703 cells added, 80 removed)
      - :doc:`eco_stall`

@@ -72,12 +72,13 @@ are not committed.
 Release 2.1 (stall stop)
 ========================
 
-Run: ``signoff run signoff/gpc_stall.toml -j 3 --only coverage,mutants`` on
-the patched copy of commit 7737cf8 with eco/stall.patch as committed beside
-this section. Both pass (mutants 429 s), with seven survivors. Five are release
-2.0's, renumbered by the patch's new lines: 6, 12, 14, 96 (release 2.0's 95)
-and 107 (release 2.0's 105), with the reasons above. The two new ones are in
-the stall stop's own registers:
+Run: ``signoff run signoff/gpc.toml -j 4 --only design,bench,coverage,mutants``
+in a clone of commit 7737cf8 with eco/stall.patch as committed beside this
+section applied, which is the variant's tree (the clone's signoff/gpc.toml
+reads its patched design file). All four pass (mutants 374 s), with seven
+survivors. Five are release 2.0's, renumbered by the patch's new lines: 6,
+12, 14, 96 (release 2.0's 95) and 108 (release 2.0's 105), with the reasons
+above. Two are in the stall stop's own logic:
 
 ======== ============================================== ===================================================
 survivor mutation                                       why no port behaviour changes
@@ -86,14 +87,19 @@ survivor mutation                                       why no port behaviour ch
          to 1                                           success, changed and every count at 0 it sets
                                                         stop_q and stalled_q, but both are cleared when the
                                                         first frame loads, before any frame can end.
-109      gpc_scheduler line 217, success_q set to 1 at  success_q is written by every pass check before
-         reset and frame load                           anything reads it: the egress takes it at the frame
-                                                        end, and the repeat test runs one cycle after the
-                                                        pass check.
+97       gpc_scheduler line 256, result_valid stuck at  Not analysed yet. It is new with this form of the
+         1 in the late-flip term of a block-8 result    late-flip term (a generate loop, which Icarus
+                                                        compiles for the reset simulation); it would set
+                                                        changed_q from a result that is not valid, so a
+                                                        test with such a result beside a stalling pass is
+                                                        the next step.
 ======== ============================================== ===================================================
 
-Before the plane compare was registered, a lock-step bench ran each of the
-two mutants against the unmutated block and found no port difference. It was
-not run again on the patch as committed, and it is a scratch file that is not
-committed. A test on either difference would assert the RTL's internal state,
-not the specification.
+The earlier form of the patch, with the late-flip term in one always_comb
+loop, had survivor 109 (success_q set to 1 at reset and frame load, which
+every pass check writes before anything reads it) in place of 97; in this
+run that mutant is not among the survivors. A lock-step bench ran mutants 95
+and 109 against the unmutated block before the plane compare was registered
+and found no port difference; it was not run again, and it is a scratch file
+that is not committed. A test on either difference would assert the RTL's
+internal state, not the specification.

@@ -193,9 +193,12 @@ $(CLOSURE_REPORTS)/worst_setup_SS.txt $(CLOSURE_REPORTS)/worst_hold_FF.txt: $(CL
 # Own checks on the final block, for the targets that signoff does not measure (flow/check/own_checks.sh)
 # A variant's checks run in its patched copy, so that the reset simulation reads its RTL and cases.
 OWN_CHECKS := $(BUILD)/checks
-own-checks: $(FINAL_DATABASE) $(FINAL_SPEF) $(FINAL_NETLIST) $(TREE_SCAN_CHAIN_FILE)
+# The chain list of the final netlist is the tree stage's, or a variant's ECO stage's (flow/make/stall.mk, included
+# after this file, so that its own value of TREE_SCAN_CHAIN_FILE would come too late for this prerequisite)
+FINAL_SCAN_CHAIN_FILE := $(if $(VARIANT),$(BUILD)/eco/scan_chains.txt,$(TREE_SCAN_CHAIN_FILE))
+own-checks: $(FINAL_DATABASE) $(FINAL_SPEF) $(FINAL_NETLIST) $(FINAL_SCAN_CHAIN_FILE)
 	DATABASE=$(abspath $(FINAL_DATABASE)) SPEF=$(abspath $(FINAL_SPEF)) OUT=$(abspath $(OWN_CHECKS)) \
-	  FINAL_NETLIST=$(abspath $(FINAL_NETLIST)) SCAN_CHAIN_FILE=$(abspath $(TREE_SCAN_CHAIN_FILE)) \
+	  FINAL_NETLIST=$(abspath $(FINAL_NETLIST)) SCAN_CHAIN_FILE=$(abspath $(FINAL_SCAN_CHAIN_FILE)) \
 	  SCAN_BUILD_DIR=$(abspath $(BUILD))/scan RESET_BUILD_DIR=$(abspath $(BUILD))/reset NUM_CORES=$(NUM_CORES) \
 	  $(SOURCE)flow/check/own_checks.sh
 

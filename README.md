@@ -77,31 +77,56 @@ record, is the first closure run's block, which is not signed off.
 ### Release 2.1
 
 **Release 2.1 is not signed off.** Its function is checked and passes, and
-its ECO stage has made the variant's database (runs/eco_stall.rst): 2,990
-cells added and 80 removed, no release 2.0 cell moved or resized, 4,963 nets
-rerouted against a patch list of 4,912 and 51 held nets released for the
-route, none outside those, and no router marker. Of signoff, only its
-frozen check has run on it (`--only frozen`: PASS, 6 of 6 items); no whole
-signoff run of level `gpc_stall` has been made yet.
+the third build of its ECO stage has made the variant's database from
+committed scripts with make alone (runs/eco_stall.rst): 2,703 cells added
+and 80 removed, no release 2.0 cell moved or resized, 4,641 nets rerouted
+against a patch list of 4,599 and 42 held nets released for the route, none
+outside those, and no router marker. No whole signoff run of level
+`gpc_stall` has been made. Groups of its checks were run on that database
+(runs/eco_stall.rst, Timing and checks after extraction): lvs, frozen,
+placement, bench, goals, electrical and clocks pass, hold passes at every
+corner and mode, and these items are open in signoff/pending:
+
+- setup at SS, -15.8 ps on 9 endpoints: release 2.0's own paths from the
+  network's reset register to clock gate enables (+10.3 ps in release 2.0),
+  slowed by the lane compares' resets on that register's net and by new
+  flip-flops on its leaf clock net;
+- routing, corner spacing on M2 (165) and M3 (417), every pair a rerouted
+  net beside a held one: the ECO's detailed router does not hold its wires
+  to those rules against the held nets' special wiring; the DRC deck finds
+  the same (M2.S.6, M3.S.6);
+- equiv, with a reason starting 'tool:': signoff's equiv leaves 16 of the
+  engine's syndrome registers undecided, and the own check
+  flow/check/equiv_points.py, which stands in for it, proves all 16.
+
+Of the variant's own checks on this build, the four-state reset simulation
+fails: Icarus does not compile the patch's late-flip loop as built. The
+committed patch now writes that term as a generate loop and the reset
+bench's pass count as the model's; on that patch the reset simulation,
+bench, coverage and mutants pass, but it synthesizes to another netlist, so
+it takes a new build of the ECO stage (runs/eco_stall.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench against the model | bit-exact | 15 of 15 bench items on the RTL, release 2.0's cases and the stall sets | `signoff run signoff/gpc_stall.toml --only design,bench`, patch of commit 9fd65bf |
+| bench against the model | bit-exact | 15 of 15 bench items on the RTL, release 2.0's cases and the stall sets | `signoff run signoff/gpc_stall.toml --only design,bench`, patch of commit a44c16f |
 | stalled frame | goal 2,098 to 2,100 cycles | 2,099 cycles (`bench_stall_frame_cycles`) | same run |
 | four-pass frame | 3,950 cycles | 3,154 cycles | same run |
 | coverage, mutants | as release 2.0 | both pass; seven survivors (runs/mutant_survivors.rst) | `--only coverage,mutants`, same patch |
-| cells added | goal at most 3,200 (from the patch's 2,907) | 2,990 after the stage's repair | runs/eco_stall.rst |
-| new paths at placement | met at SS and FF | setup +0.44 ps at SS, hold +18.47 ps at FF, on placement parasitics | runs/eco_stall.rst |
-| scan | 16 balanced, non-inverting chains | chains of 1,281 (one of 1,282), four new flip-flops across leaf nets | runs/eco_stall.rst |
+| cells added | goal at most 2,814 (from the patch's 2,558) | 2,703 | runs/eco_stall.rst, third build |
+| clock at SS | 893 ps | setup -15.8 ps at SS (open), hold met at FF, both modes | runs/eco_stall.rst, third build, signoff slack |
+| layout | no short, no open | lvs passes (0 shorts, 0 of 77,975 nets open) | same build, signoff lvs |
+| routing, DRC | LEF rules and the deck | fail: corner spacing, 165 pairs on M2 and 417 on M3 (open) | same build, signoff routing and drc |
+| scan | 16 balanced, non-inverting chains | chains of 1,281 (one of 1,282); 23 of 32 new flip-flops across leaf nets | runs/eco_stall.rst |
 
-Open for release 2.1: timing, which `signoff run --only slack` on the
-extracted ECO database fails (setup -96.8 ps at SS on the compare strobe's
-fan-out to the lanes, 18 endpoints; hold -14.1 ps at FF on one new scan
-link; runs/eco_stall.rst), the views, the whole signoff run of level `gpc_stall`
-with its own checks, `signoff run --release`, and `make stall-handoff`. The
-single clean `make signoff` of both levels on one commit, with its stage
-table, has not been run, so neither release has a sign-off run that includes
-the ECO (doc/design_review.rst, E2).
+Open for release 2.1, besides the rows above: the own checks and DRC
+figures of this build where runs/eco_stall.rst does not give them, the whole
+signoff run of level `gpc_stall`, `signoff run --release`, and `make
+stall-handoff`. The single clean `make signoff` of both levels on one
+commit, with its stage table, has not been run, so neither release has a
+sign-off run that includes the ECO (doc/design_review.rst, E2). With the
+third build's route of 102 minutes in three sessions, the stages of both
+levels to their views take about 4 h 20 min on this machine before the two
+signoff runs.
 
 ## Rebuilding the block
 
@@ -129,7 +154,7 @@ at 42 GB, so nothing else that is large may share the machine with them.
 | tests/ | generated cases (tests/cases), the model's self-checks, the engine's unit bench |
 | constraints/ | the SDC of the modes `func` and `shift` |
 | flow/ | the Tcl flow (flow/lib), the block's setup, floorplan, clock and ECO files (flow/gpc), checks and reports |
-| signoff/ | the sign-off configuration and the locked limits (no pending list: nothing is open) |
+| signoff/ | the sign-off configurations of both levels, the locked limits, and the pending list of release 2.1 |
 | doc/ | specification, interface, design review and integration notes |
 | runs/ | the table of runs and a record of each run that decided something |
 
@@ -228,7 +253,11 @@ Open, and weaknesses written down in the records:
 - The placer put the group buffers beside the banks, not at the centre that
   the architecture describes (doc/spec.rst, Floorplan).
 - CI takes about 25 minutes against the aim of 20 (Commands).
+- Release 2.1 is not signed off: its open items are under Release 2.1
+  above and in signoff/pending, and its record is runs/eco_stall.rst.
 
-The figures come from the sign-off run: commit 6902831 for every stage and
-9bad6b6 for the signoff run (RTL of commit 2a78497), and from the commits
-named in each record in runs/.
+Release 2.0's figures come from the sign-off run: commit 6902831 for every
+stage and 9bad6b6 for the signoff run (RTL of commit 2a78497), and from the
+commits named in each record in runs/. Release 2.1's come from the third
+build of its ECO stage (patch of commit a44c16f, scripts of commit 8dda550)
+and the signoff check groups and own checks run on it (runs/eco_stall.rst).
