@@ -255,7 +255,12 @@ metal but does not hold its own wires to the corner spacing rules against
 it, so it reported no marker. This is open, and it belongs to the route
 method: the next build needs a check of the spliced wiring against these
 rules inside the route session, with the held nets that it names released
-for the next session as markers' nets are now.
+for the next session as markers' nets are now. OpenROAD's own checker sees
+them once the wiring is regular again: ``drt::check_drc`` on the final
+database over the box (125, 100) to (140, 125) um took 14 s and gave 65
+corner spacing markers, 24 EOL keep-out, 7 metal spacing and 1 EOL spacing,
+against 15 EOL keep-out and 4 metal spacing on release 2.0's final database
+in the same box, which signoff does not count there.
 
 **Hold** passes at every corner and mode, and so do electrical and clocks.
 **lvs** passes, with no short: the third build's placement check keeps the
