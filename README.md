@@ -118,14 +118,13 @@ it takes a new build of the ECO stage (runs/eco_stall.rst).
 | routing, DRC | LEF rules and the deck | fail: corner spacing, 165 pairs on M2 and 417 on M3 (open) | same build, signoff routing and drc |
 | scan | 16 balanced, non-inverting chains | chains of 1,281 (one of 1,282); 23 of 32 new flip-flops across leaf nets | runs/eco_stall.rst |
 
-Open for release 2.1, besides the rows above: the own checks and DRC
-figures of this build where runs/eco_stall.rst does not give them, the whole
-signoff run of level `gpc_stall`, `signoff run --release`, and `make
-stall-handoff`. The single clean `make signoff` of both levels on one
+Open for release 2.1, besides the rows above: a build of the ECO stage from
+the committed patch with those misses mended, the whole signoff run of
+level `gpc_stall`, `signoff run --release`, and `make stall-handoff`. The single clean `make signoff` of both levels on one
 commit, with its stage table, has not been run, so neither release has a
 sign-off run that includes the ECO (doc/design_review.rst, E2). With the
 third build's route of 102 minutes in three sessions, the stages of both
-levels to their views take about 4 h 20 min on this machine before the two
+levels to their views take about 4 h 15 min on this machine before the two
 signoff runs.
 
 ## Rebuilding the block
