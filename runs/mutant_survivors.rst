@@ -75,8 +75,8 @@ Release 2.1 (stall stop)
 Run: ``signoff run signoff/gpc.toml -j 4 --only design,bench,coverage,mutants``
 in a clone of commit 7737cf8 with eco/stall.patch as committed beside this
 section applied, which is the variant's tree (the clone's signoff/gpc.toml
-reads its patched design file). All four pass (mutants 374 s), with seven
-survivors. Five are release 2.0's, renumbered by the patch's new lines: 6,
+reads its patched design file). All four pass (mutants 373 s; all 27 of 30
+caught, control 16 of 20), with seven survivors. Five are release 2.0's, renumbered by the patch's new lines: 6,
 12, 14, 96 (release 2.0's 95) and 108 (release 2.0's 105), with the reasons
 above. Two are in the stall stop's own logic:
 
@@ -87,12 +87,21 @@ survivor mutation                                       why no port behaviour ch
          to 1                                           success, changed and every count at 0 it sets
                                                         stop_q and stalled_q, but both are cleared when the
                                                         first frame loads, before any frame can end.
-97       gpc_scheduler line 256, result_valid stuck at  Not analysed yet. It is new with this form of the
-         1 in the late-flip term of a block-8 result    late-flip term (a generate loop, which Icarus
-                                                        compiles for the reset simulation); it would set
-                                                        changed_q from a result that is not valid, so a
-                                                        test with such a result beside a stalling pass is
-                                                        the next step.
+97       gpc_scheduler line 256, result_valid stuck at  The engine's tag and flip registers load in every
+         1 in the late-flip term of a block-8 result    cycle, so a result without valid is the decode of a
+                                                        group fed without valid, and its tag bits 7 and 6
+                                                        are that group's slot bits 4 and 3. From slot 40 on
+                                                        the only such groups are the drain groups of slots
+                                                        64 to 66, and at a frame start the idle group that
+                                                        slot 66 left, all with these bits at 0. Their flips
+                                                        do reach positions 64 to 127 (4,573 of the 116,248
+                                                        results without valid from slot 40 on, over the
+                                                        twelve bench runs), so the tag term alone keeps the
+                                                        test false. A bench assertion in the scheduler
+                                                        checks that tag on internal state in every run; it
+                                                        fails when the drain groups are tagged as block 8,
+                                                        and with that break the mutant fails the cases
+                                                        search and stall.
 ======== ============================================== ===================================================
 
 The earlier form of the patch, with the late-flip term in one always_comb
