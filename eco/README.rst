@@ -36,10 +36,13 @@ flow/eco/patch.py            compares both netlists endpoint by endpoint
                              (simulation, then ABC) and writes the cones of
                              the endpoints that changed and of the new
                              registers, copied from the variant's netlist
+flow/eco/leaf_slack.tcl      reads release 2.0's worst register slack on
+                             each leaf clock net, from its own extraction
 flow/eco/apply.tcl           adds them to release 2.0's database with every
                              release 2.0 cell locked and clear of its wiring,
                              removes the cells left without a load, stitches
-                             the new flip-flops into the scan chains, puts a
+                             the new flip-flops into the scan chains (on leaf
+                             clock nets with 40 ps of slack or more), puts a
                              buffer in front of the new loads of release 2.0
                              nets that they overload, and repairs the patch's
                              own nets on pessimistic wires

@@ -49,6 +49,7 @@ ifeq ($(VARIANT),stall)
 # Three steps, each restarted only when its inputs' content changes: the patch from the two netlists, its cells
 # placed and stitched into the database, and its nets routed with every other net held, then spliced back.
 BASE_FINAL_DATABASE := $(BASE_BUILD)/final/$(BLOCK)_final.odb
+BASE_FINAL_SPEF := $(BASE_BUILD)/final/$(BLOCK)_final.spef
 BASE_SCAN_CHAIN_FILE := $(BASE_BUILD)/cts/scan_chains.txt
 ECO_FOLDER := $(BUILD)/eco
 PATCH_FILE := $(ECO_FOLDER)/patch/patch.json
@@ -59,7 +60,8 @@ SCRATCH_DATABASE := $(ECO_FOLDER)/$(BLOCK)_scratch_routed.odb
 TREE_SCAN_CHAIN_FILE := $(ECO_FOLDER)/scan_chains.txt
 
 PATCH_INPUTS := $(SYNTH_NETLIST) $(BASE_FINAL_DATABASE) flow/eco/netlist_dump.tcl flow/eco/patch.py $(FLOW_LIBRARY)
-APPLY_INPUTS := $(PATCH_FILE) $(BASE_FINAL_DATABASE) $(BASE_SCAN_CHAIN_FILE) flow/eco/apply.tcl flow/eco/wiring.tcl \
+APPLY_INPUTS := $(PATCH_FILE) $(BASE_FINAL_DATABASE) $(BASE_FINAL_SPEF) $(BASE_SCAN_CHAIN_FILE) flow/eco/leaf_slack.tcl \
+  flow/eco/apply.tcl flow/eco/wiring.tcl \
   $(BACK_END_LIBRARY) $(FLOW_BLOCK_DIR)/setup.tcl constraints/gpc_func.sdc
 ROUTE_INPUTS := $(PATCHED_DATABASE) $(PATCH_NETS) $(BASE_FINAL_DATABASE) flow/eco/route.tcl flow/eco/wiring.tcl \
   flow/eco/wiring.py flow/eco/splice.py flow/eco/compare.py $(BACK_END_LIBRARY) $(FLOW_BLOCK_DIR)/setup.tcl
@@ -84,8 +86,11 @@ $(PATCH_FILE): $(ECO_FOLDER)/patch_inputs.sha256
 
 # New cells placed beside their loads, new flip-flops stitched into the chains, patch nets unrouted
 $(PATCHED_DATABASE): $(ECO_FOLDER)/apply_inputs.sha256
+	ECO_START_DATABASE=$(BASE_FINAL_DATABASE) ECO_START_SPEF=$(BASE_FINAL_SPEF) ECO_LEAF_SLACK=$(ECO_FOLDER)/leaf_slack.txt \
+	  $(call TIMED_AS,leaf_slack.txt) openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/eco/leaf_slack.tcl \
+	  > $(ECO_FOLDER)/leaf_slack.log
 	ECO_START_DATABASE=$(BASE_FINAL_DATABASE) ECO_PATCH=$(PATCH_FILE) ECO_CHAIN_FILE=$(BASE_SCAN_CHAIN_FILE) \
-	  ECO_VARIANT_CHAIN_FILE=$(TREE_SCAN_CHAIN_FILE) ECO_PATCHED_DATABASE=$@ ECO_PATCH_NETS=$(PATCH_NETS) \
+	  ECO_LEAF_SLACK=$(ECO_FOLDER)/leaf_slack.txt ECO_VARIANT_CHAIN_FILE=$(TREE_SCAN_CHAIN_FILE) ECO_PATCHED_DATABASE=$@ ECO_PATCH_NETS=$(PATCH_NETS) \
 	  STAGE_REPORTS=$(ECO_FOLDER)/reports $(OPENROAD) flow/eco/apply.tcl > $(ECO_FOLDER)/apply.log
 $(PATCH_NETS) $(TREE_SCAN_CHAIN_FILE): $(PATCHED_DATABASE)
 
