@@ -163,3 +163,13 @@ not traced).
      - 0 router markers; 4,641 nets rerouted, none outside the patch list and the 42 released nets; signoff lvs passes
      - 26,645 (2,703 cells added, 80 removed)
      - :doc:`eco_stall`
+   * - ECO 1, fourth build
+     - patch 573a92e, scripts 6227507, by make
+     - lane compares without their own reset; no new flip-flop on a leaf net with under 40 ps; whole signoff run (FAIL: rtl, routing, electrical; open: equiv, drc, slack)
+     - -1.8 (signoff, extracted; 2 endpoints, release 2.0's own reset path)
+     - -3.6
+     - +2.3 (FF, signoff, extracted)
+     - 0
+     - 0 router markers after five sessions; 4,482 nets rerouted, none outside the patch list and the 45 released nets; signoff lvs passes; corner spacing 163 M2, 371 M3, 2 M4
+     - 2,541 cells added, 80 removed
+     - :doc:`eco_stall`

@@ -9,12 +9,12 @@ flow/make/stall.mk turns the difference into a scripted stage on release
 2.0's final database (build/gpc/final/gpc_final.odb, SHA-256 352df2749026304c,
 rebuilt by ``make signoff-build`` from commit 7737cf8 on this machine).
 
-The stage has been built three times on that database. This record is of the
-third build, made by
+The stage has been built four times on that database. This record is of the
+fourth build, made by
 ``make VARIANT=stall BUILD=build/gpc_stall build/gpc_stall/eco/gpc_eco.odb``
-with 8 threads from the patch of commit a44c16f and the scripts of commit
-8dda550, with no step run by hand. The first two builds, and what each of
-them found once routed and extracted, are under Earlier builds.
+with 8 threads from the patch of commit 573a92e and the scripts of commit
+6227507, with no step run by hand. The earlier builds, and what each of them
+found once routed and extracted, are under Earlier builds.
 
 The patch
 =========
@@ -24,20 +24,21 @@ and cuts them at registers, clock gates, macros and ports. Every endpoint is
 compared as a function of the startpoints: 16,384 random patterns first, then
 ABC's ``&cec`` in batches of 64 for the endpoints that agree, and a batch that
 ABC leaves undecided is halved until each endpoint is proved or, alone and
-still undecided, patched. Cones whose structure is the same in both (21,626 of
-25,560 shared endpoints) need no proof. The clock tree stage's gate copies are
+still undecided, patched. Cones whose structure is the same in both need no
+proof. The clock tree stage's gate copies are
 compared with their originals.
 
 ============================================== =========
 figure                                         count
 ============================================== =========
 endpoints in both netlists                     25,560
+same cone in both (no proof needed)            22,317
 differ in simulation                           20
 refuted by ABC after simulation passed them    1 (stop_q)
 registers only in the variant                  32
 registers only in release 2.0 (kept)           1
-cells copied (synthesis buffers left out: 131) 2,494
-nets copied                                    2,526
+cells copied (synthesis buffers left out: 122) 2,381
+nets copied                                    2,413
 ============================================== =========
 
 The 21 changed endpoints are the completion port's bit 16, stop_q, 17 of the
@@ -50,7 +51,7 @@ compares. Synthesis merged decode_address_q[31] with another address register
 in the variant. Release 2.0's register stays, with its own cone, since its
 scan output feeds its chain, and nothing functional reads it any more.
 
-Three findings on the way changed the patch's RTL or method:
+Four findings on the way changed the patch's RTL or method:
 
 - A first patch reused release 2.0's nets inside the cones wherever
   simulation and ABC found an equal net (2,707 cells against 3,062). Placed
@@ -69,6 +70,13 @@ Three findings on the way changed the patch's RTL or method:
   strobes pick between the two results, so a strobe reaches one gate a lane
   (specification, Passes and classes). The patch fell from 2,843 cells to
   2,494.
+- The lane compares took their reset from rst_network, and in the second and
+  third builds that new pin on rst_network's net cost release 2.0's reset
+  paths to the clock gate enables 25 to 40 ps (Earlier builds). The compares
+  now have no reset of their own: both strobes are reset, so a compare reads
+  0 from the internal reset's second cycle on, and the reset lasts at least
+  four (specification, Reset). The reset simulation shows it (outputs known
+  after a 4-edge reset), and the patch fell to 2,381 cells.
 
 The variant's bench (15 of 15, ``stall_frame_cycles`` 2,099), coverage and
 mutants pass on the current patch, with the survivors of
@@ -84,20 +92,20 @@ cell may not sit where release 2.0's wiring, which stays as it is, would
 short or block it: another net's M1 or V1 over the cell, no free M2 landing
 on one of its pins, or another net's M2 within the layer's spacing of the
 cell's own M2 (the SDFH flip-flops have M2 pins and obstructions). Such a
-cell gets a placement blockage there and is legalized again; the third build
-took 14 rounds.
+cell gets a placement blockage there and is legalized again; the fourth build
+took 15 rounds.
 
 ============================================== =========
 figure                                         count
 ============================================== =========
-cells added (patch, flip-flops, inverters,     2,703
+cells added (patch, flip-flops, inverters,     2,541
 isolation buffers, repair)
 cells removed (left without a load)            80
-patch nets (new, rewired or left by a          4,599
+patch nets (new, rewired or left by a          4,437
 removed cell)
-isolation buffers                              13
+isolation buffers                              12
 new flip-flops across leaf nets                23 of 32
-fill cells taken out / put back in the gaps    12,994 / 1,741
+fill cells taken out / put back in the gaps    12,348 / 1,664
 ============================================== =========
 
 **Scan.** The 32 new flip-flops are SDFH scan flip-flops, each followed by an
@@ -109,7 +117,11 @@ nearest its target. Where two neighbours on one leaf net of the flip-flop's
 own clock lie within 15 um, the flip-flop joins their leaf net (9 of 32);
 the others join the leaf net of their clock nearest them, and their shift
 paths cross leaf nets, as the chains do between their segments, with the
-stage's hold repair on them. Their scan wires are up to 151 um long. The
+stage's hold repair on them. Their scan wires are up to 149 um long. A leaf
+net gains no new flip-flop if one of its registers has under 40 ps of setup
+slack in release 2.0 (flow/eco/leaf_slack.tcl reads them from release 2.0's
+own SPEF: 38 of 1,990 leaf nets, the worst at +4.5 ps), since a leaf net with
+a new sink is routed again and launches later. The
 first build kept every new flip-flop inside its neighbours' leaf net and
 placed it among their sinks, up to 180 um from its logic; its data nets
 stretched so.
@@ -118,7 +130,7 @@ stretched so.
 nets only. Every release 2.0 cell is dont_touch, and so is every release 2.0
 net whose pins are unchanged or that still has loads of its own, since a load
 on a held cell stops the resizer from buffering (RSZ-3006). Of the 1,780
-release 2.0 nets that gained new loads, 13 got an isolation buffer beside
+release 2.0 nets that gained new loads, 12 got an isolation buffer beside
 their driver that takes the new loads: those whose slew passed 85% of the
 320 ps limit and those on which one of release 2.0's own loads had under
 60 ps of setup slack. Clock nets are never isolated. The setup repair then
@@ -130,10 +142,10 @@ Paths through new cells after the stage's repair
 (build/gpc_stall/eco/reports/new_paths_after_setup_repair_scaled_wires.txt
 and new_paths_after_repair.txt)::
 
-    u_scheduler.stalled_q$_SDFFE_PP0P_/D           setup at SS, scaled wires   +40.33 ps
-    u_scheduler.decode_address_q[2]$_DFF_P_/D      setup at SS, scaled wires   +40.92 ps
-    u_network.lane_differs_q[3]$_SDFF_PP0_/D       setup at SS, scaled wires   +60.35 ps
-    u_engine_0.u_tag_delay.stage_q[4][6]/D         hold at FF, derated wires   +21.67 ps
+    u_scheduler.stalled_q$_SDFFE_PP0P_/D           setup at SS, scaled wires   +40.70 ps
+    u_scheduler.decode_address_q[2]$_DFF_P_/D      setup at SS, scaled wires   +43.76 ps
+    u_network.lane_differs_q[0]$_DFF_P_/D          setup at SS, scaled wires   +47.49 ps
+    u_engine_0.u_tag_delay.stage_q[4][6]$_DFF_P_/SI  hold at FF, derated wires  +24.12 ps
 
 Route
 =====
@@ -159,137 +171,157 @@ session nets to   markers   markers   time (s) peak (GB)
         (released first     end
         before)   iteration
 ======= ========= ========= ========= ======== =========
-1       4,519 (0) 5,208     69        1,806    32.3
-2       4,557     5,124     6         2,411    32.2
-        (38)
-3       4,561     5,175     0         1,882    32.1
+1       4,357 (0) 4,960     74        1,525    32.0
+2       4,399     4,788     1         1,636    32.7
         (42)
+3       4,400     4,811     1         1,440    32.4
+        (43)
+4       4,401     4,885     1         1,504    32.9
+        (44)
+5       4,402     4,845     0         1,611    32.6
+        (45)
 ======= ========= ========= ========= ======== =========
 
-Session 1's 69 markers named 38 held nets and session 2's six named four
-more. The route took 6,098 s (102 minutes) at up to 32.3 GB.
+Session 1's 74 markers named 42 held nets. Sessions 2 to 4 each ended with a
+single M2 short between a patch net and a held one, each time at another
+place (for example _000805_ against eco_net_7 at (129.01, 131.44) um), and
+released that net; session 5, the last that make allows, ended clean. The
+route took 7,716 s (2 h 9 min) at up to 32.9 GB. Each session routes the
+patch from the start, so a residual short costs a whole session.
 
 Splice and compare (build/gpc_stall/eco/reports/compare.txt)::
 
-    nets_rerouted                4641
-    nets_in_patch_list           4599
-    nets_released_for_the_route  42
+    nets_rerouted                4482
+    nets_in_patch_list           4437
+    nets_released_for_the_route  45
     nets_rerouted_outside_patch  0
-    cells_added                  2703
+    cells_added                  2541
     cells_removed                80
     cells_moved                  0
     cells_resized                0
-    fill_removed                 12994
-    fill_added                   1741
+    fill_removed                 12348
+    fill_added                   1664
 
 Every net whose wiring differs from release 2.0's is on the patch list or
-among the 42 released nets, and no release 2.0 cell moved or changed size.
-Splice took 12 s and compare 40 s.
+among the 45 released nets, and no release 2.0 cell moved or changed size.
+Splice took 10 s and compare 35 s.
 
 Timing and checks after extraction
 ==================================
 
-On the finished database (``make stall-finish``), signoff was run in two
-groups of checks, ``--only slack,electrical,clocks -j 6`` and ``--only
-lvs,routing,drc,frozen,bench,goals,placement,equiv -j 4``, side by side:
+On the finished database, ``make stall-signoff-level`` ran the whole signoff
+run of level ``gpc_stall`` (8 threads, ``--record``) with the own checks
+beside it, from the main checkout at commit 6227507 with this record's
+files still uncommitted. It gave::
+
+    SIGNOFF FAIL gpc_stall (not signed off): 23 passed; failed: rtl, routing, electrical; open: equiv, drc, slack; not applicable: antenna, rebuilt, levels, faults, record
+
+signoff/pending was rewritten for this build while the run went on, and the
+run read the third build's list, so rtl, electrical and the new M4 corner
+spacing are named failed there; every miss below is now listed as open.
 
 ======================= ====== ==================================================
 check                   result items
 ======================= ====== ==================================================
-slack                   FAIL   35 of 36: setup at SS in mode func, below
-electrical              PASS   13 of 13
-clocks                  PASS   10 of 10
-lvs                     PASS   7 of 7: 0 shorts, 0 of 77,975 nets open
+lock, size, structure,  PASS   all items
+design, crossings
+bench, coverage         PASS   15 of 15, 3 of 3
+gatesim                 PASS   24 of 24
+mutants                 PASS   2 of 2, the survivors of :doc:`mutant_survivors`
 frozen                  PASS   6 of 6 (80 removed cells under except)
-placement               PASS   4 of 4
-bench                   PASS   15 of 15
-equiv                   OPEN   5 of 6: 16 registers undecided, signoff/pending
-routing                 FAIL   5 of 7: corner spacing, 165 on M2 and 417 on M3
-drc                     FAIL   3 of 5 on 112 of 560 windows: corner-to-corner spacing,
-                               71 on M2 (M2.S.6) and 145 on M3 (M3.S.6)
-goals                   PASS   6 of 6 (cells_added 2,703, stall frame 2,099 cycles)
+placement, lvs          PASS   4 of 4, 7 of 7
+grid, power, ir,        PASS   all items
+macros, parasitics,
+corners
+clocks, sdc,            PASS   all items
+constrained, exceptions
+slack                   OPEN   35 of 36: setup at SS in mode func, -1.8 ps
+electrical              FAIL   11 of 13: one scan input's slew at SS, 320.7 ps
+equiv                   OPEN   5 of 6: 12 registers differ, 14 unmatched, 47
+                               undecided
+rtl                     FAIL   5 of 6: 2 registers differ from the RTL
+routing                 FAIL   5 of 8: corner spacing, 163 on M2, 371 on M3, 2 on M4
+drc                     OPEN   3 of 5 on 112 of 560 windows: M2.S.6 62, M3.S.6
+                               148
+goals                   PASS   6 of 6 (cells_added 2,541, stall frame 2,099 cycles)
 ======================= ====== ==================================================
 
-Hold reads +2.9 ps at FF (``hold_slack_ns`` 0.002934), setup -15.8 ps at
-SS.
+**Setup at SS** misses by 1.8 ps on 2 endpoints, release 2.0's own path from
+rst_network to a column carry clock gate's enable (+10.3 ps in release 2.0,
+-15.8 ps in the third build; this build's figures are from signoff's
+timing report, build/signoff/gpc_stall/timing/func/SS/setup.rpt). The two
+changes of this build took back most of the third build's loss:
 
-**Setup at SS** fails by 15.8 ps on 9 endpoints (-75.3 ps in all), every one
-a path of release 2.0's own from the network's reset register rst_network
-through its reset tree to clock gate enables of the network's column carry.
-Release 2.0 has +10.3 ps on the worst of them (OpenROAD on each final
-database with its own SPEF, build/gpc and build/gpc_stall). The patch added
-no cell to the path, and it lost 25.1 ps so:
+======================================== ========== ========== ==========
+point of the path                        release    third      fourth
+                                         2.0 (ps)   build (ps) build (ps)
+======================================== ========== ========== ==========
+launch clock at rst_network              299.8      304.6      300.9
+rst_network QN (load, delay)             10.9 fF,   13.8 fF,   11.7 fF,
+                                         96.7       105.3      98.5
+place9577 (load, delay)                  24.2 fF,   26.9 fF,   26.4 fF,
+                                         60.4       64.6       63.9
+arrival at the clock gate's enable       994.6      1,019.5    1,006.1
+slack                                    +10.3      -15.8      -1.8
+======================================== ========== ========== ==========
 
-======================================== ========== ==========
-point of the path                        release    release
-                                         2.0 (ps)   2.1 (ps)
-======================================== ========== ==========
-launch clock at rst_network              299.8      304.6
-rst_network QN (load, delay)             10.9 fF,   13.8 fF,
-                                         96.7       105.3
-place9577 (load, delay)                  24.2 fF,   26.9 fF,
-                                         60.4       64.6
-arrival at the clock gate's enable       994.6      1,019.5
-slack                                    +10.3      -15.8
-======================================== ========== ==========
+rst_network's net has no new pin now, yet both nets of the path still read
+more load than in release 2.0. Where that load comes from (coupling to new
+wires beside them, or a rerouted neighbour) has not been analysed; it is
+open in signoff/pending.
 
-The eight lane compares take their reset from rst_network. The third build's
-isolation rule put them behind a buffer (the second build, without it, read
--29.5 ps), but the buffer's input is still a new pin on rst_network's net,
-which was therefore routed again around the held wiring, longer than
-before; the reset tree's next net picks up coupling to new wires beside it,
-and rst_network's leaf clock net, which new flip-flops joined, launches
-4.8 ps later. This miss is open (signoff/pending). Two changes for the next
-build follow from it and have not been tried: the lane compares may need no
-reset of their own, since their strobes are reset and so clear them by the
-second cycle of reset (to be shown by the reset simulation and the bench),
-which would leave rst_network's net untouched; and a new flip-flop could be
-kept off a leaf clock net that launches a path of little slack.
+**Electrical** fails on one pin: the scan input of
+u_network.g_row_first[5].hard_q[27] sees 320.7 ps of slew at SS in both
+modes, against the 320 ps limit. It has not been analysed.
 
-**Routing** fails on corner spacing, and the DRC deck with it (M2.S.6 and
-M3.S.6 in the windows it reads): 165 pairs on M2 and 417 on M3
-(signoff's routing/violations.txt, for example _000188_ and _049689_ at (135.065, 119.475)
-on M2), and every one of the 582 pairs is a patch or released net beside a
-held net. The detailed router takes the held nets' special wiring as fixed
-metal but does not hold its own wires to the corner spacing rules against
-it, so it reported no marker. This is open, and it belongs to the route
-method: the next build needs a check of the spliced wiring against these
-rules inside the route session, with the held nets that it names released
-for the next session as markers' nets are now. OpenROAD's own checker sees
-them once the wiring is regular again: ``drt::check_drc`` on the final
-database over the box (125, 100) to (140, 125) um took 14 s and gave 65
-corner spacing markers, 24 EOL keep-out, 7 metal spacing and 1 EOL spacing,
-against 15 EOL keep-out and 4 metal spacing on release 2.0's final database
-in the same box, which signoff does not count there.
+**equiv** no longer leaves only the third build's 16 undecided syndrome
+registers. In the scheduler, 12 registers' next states differ from the
+resynthesized netlist and 14 are unmatched (decode_address_q bits,
+group_q[18] to [20] and [29] to [31], the two check strobes and
+decode_access_q[0]), and three registers of the final netlist have no
+partner in it: decode_address_q[31], group_q[21] and group_q[22]. The
+differing registers read group_q bits that this build's variant synthesis
+merged away, so the cause may lie in how the patch matched registers rather
+than in its logic; gatesim (24 of 24 runs) and the bench pass on the final
+netlist. 47 engine registers are undecided (the 16 syndrome registers,
+locator_1_q, locator_2_q and use_locator_1_q). The own check
+flow/check/equiv_points.py, run after the signoff run, stopped on the first
+unmatched register (line 48 of the run's points.txt is not read by this
+check), since it proves undecided registers only; it fails as it should,
+and the 47 undecided registers are not proved on this build.
 
-**Hold** passes at every corner and mode, and so do electrical and clocks.
-**lvs** passes, with no short: the third build's placement check keeps the
-new flip-flops' M2 clear of held wiring. **equiv** leaves the same 16 engine
-syndrome registers undecided as on the second build (open, 'tool:' row in
-signoff/pending); the own check flow/check/equiv_points.py proves each of
-them:
+**rtl** (not run on the third build) finds 2 registers whose next states
+differ from the RTL: u_scheduler.decode_address_q[31], release 2.0's
+register that the variant's synthesis merged with another and that nothing
+reads, whose release 2.0 cone the patch keeps, and u_bank_5.addr_q[1], one of
+the patch's changed endpoints, not analysed yet.
 
-    register only in the final netlist (judged by signoff, not here): u_scheduler.decode_address_q[31]
-    PASS equiv points: 16 of 16 registers that signoff left undecided are proved equal by ABC's &cec
+**Routing** fails on corner spacing as in the third build, with the DRC
+deck's M2.S.6 and M3.S.6 in the windows it reads: 163 pairs on M2, 371 on M3
+and 2 on M4 (signoff's routing/violations.txt, for example _000188_ and
+_050963_ at (134.952, 119.475) um on M2), each a rerouted net beside a held
+net's special wiring, which the detailed router does not check corner
+spacing against. The route with fixed wiring under Earlier builds was the
+attempt to have the router check it.
 
-It rejects both of its bad inputs (tests/own_checks/equiv_points_bad.sh).
+**Hold** passes at every corner and mode, and so do clocks, lvs (no short),
+frozen and placement.
 
-**Own checks** (``make stall-own-checks``, build/gpc_stall/checks):
+**Own checks** (build/gpc_stall/checks, all passed):
 
 ======================= ====== =================================================================
 check                   result figure
 ======================= ====== =================================================================
-reset                   FAIL   Icarus does not compile the late-flip loop (After this build)
+reset                   PASS   4-edge reset, outputs known 6,209 cycles, rate_high completion
+                               306108c1 (6 passes)
 scan                    PASS   16 chains of 1,281 to 1,282 flip-flops shift a 1,298-bit pattern
                                through the final netlist, lengths and order as listed
-insertion delay         PASS   217.1 to 328.5 ps at SS, 152.1 to 239.5 ps at FF, both modes
+insertion delay         PASS   217.2 to 328.2 ps at SS, 152.1 to 239.1 ps at FF, both modes
 utilization             PASS   45.92% at global placement (release 2.0's floorplan)
-SLVT share              PASS   6.12% (4,638 of 75,784 cells), no flip-flop
+SLVT share              PASS   5.99% (4,531 of 75,622 cells), no flip-flop
 hold at SRAM inputs     PASS   +10.4 ps at FF, func; 2,336 hold buffers
-hold in shift           PASS   +3.5 ps at FF at a scan input
-bank-to-engine          PASS   worst cycle 3, +109.4 ps, now the capture registers into the
-                               registered lane compare (release 2.0: cycle 4, +137.1 ps)
-equiv points            PASS   16 of 16
+hold in shift           PASS   +3.0 ps at FF at a scan input
+bank-to-engine          PASS   worst cycle 4, +132.4 ps (release 2.0: cycle 4, +137.1 ps)
 ======================= ====== =================================================================
 
 Stage time and memory
@@ -311,37 +343,24 @@ global route                    813        3.5
 detailed route                  2,657      38.4
 release 2.0's late repair       2,073      41.9
 finish, GDS, SPEF, views        541        3.0
-variant synthesis               107        0.5
-netlist dumps                   40         2.6
-patch (simulation and ABC)      196        0.6
-apply (place, stitch, repair)   655        7.0
-route, three sessions           6,098      32.3
-splice and compare              52         2.5
-finish, GDS, SPEF, views        566        2.2
+variant synthesis               114        0.5
+netlist dumps                   38         2.6
+patch (simulation and ABC)      190        0.6
+release 2.0's leaf slack        65         2.7
+apply (place, stitch, repair)   558        7.0
+route, five sessions            7,716      32.9
+splice and compare              45         2.5
+finish, GDS, SPEF, views        566        3.0
 =============================== ========== ===========
 
-Release 2.0 took 2 h 6 min to its views and the ECO stage 2 h 9 min to the
-variant's views, 4 h 15 min in all before the two signoff runs, which took
-56 to 72 minutes each for release 2.0 with the own checks beside them. The
-single clean ``make signoff`` of both levels, which is the figure that
+Release 2.0 took 2 h 6 min to its views and this build of the ECO stage
+2 h 35 min to the variant's views, 4 h 41 min in all before the two signoff
+runs, which took 56 to 72 minutes each for release 2.0 with the own checks
+beside them. That leaves little of the six hours that ``make signoff`` may
+take, and the route's five sessions are most of the difference from the
+third build: fewer route sessions are the first thing the clean run needs.
+The single clean ``make signoff`` of both levels, which is the figure that
 counts (doc/design_review.rst, E2), has not been run.
-
-After this build
-================
-
-The variant's four-state reset simulation, an own check, did not compile on
-this build's RTL: Icarus rejects the late-flip term of the scheduler, an
-always_comb loop that indexes the engine's packed result arrays by its loop
-variable. The committed patch writes the term as a generate loop with a wire
-per engine, and the reset bench now takes the first rate_high frame's pass
-count from the model (it stalls after pass 6, within the reset limit of 8)
-instead of expecting 8. In a clone of commit 7737cf8 with that patch, the
-reset simulation passes (4-edge reset, completion 306108c1, 6 passes) and
-``signoff run signoff/gpc.toml --only design,bench,coverage,mutants``, which
-there reads the patched tree, passes (runs/mutant_survivors.rst). The new
-form synthesizes to a different netlist (Yosys, checked on a scratch copy),
-so the database of this record is not the committed patch's: the next build
-of the stage starts from it.
 
 Earlier builds
 ==============
@@ -378,10 +397,43 @@ obstruction at (195.5, 153.3)). Its equiv left 16 registers undecided
 (signoff/pending). The third build's placement check, isolation rule and
 repair answer these.
 
+**Third build** (patch of commit a44c16f, scripts of commit 8dda550). It
+added 2,703 cells (13 isolation buffers), removed 80 and rerouted 4,641 nets
+(4,599 on the patch list and 42 released), none outside, in three route
+sessions (6,098 s, 32.3 GB). Signoff's lvs (no short), frozen, placement,
+bench, goals, electrical and clocks passed on it, and hold read +2.9 ps at
+FF. Setup read -15.8 ps at SS on 9 endpoints, release 2.0's own paths from
+the network's reset register rst_network through its reset tree to clock
+gate enables (+10.3 ps in release 2.0). The lane compares' resets put a new
+pin on rst_network's net, which was routed again longer (10.9 to 13.8 fF),
+and two new flip-flops joined rst_network's leaf clock net, which then
+launched 4.8 ps later. The fourth build answers both: the compares have no
+reset of their own, and leaf nets with under 40 ps of slack take no new
+flip-flop. Routing failed on corner spacing (165 pairs on M2 and 417 on M3,
+and the DRC deck's M2.S.6 71 and M3.S.6 145), every pair a rerouted net
+beside a held net's special wiring, against which the detailed router does
+not check corner spacing; ``drt::check_drc`` on the spliced database over
+the box (125, 100) to (140, 125) um found 65 corner spacing markers there,
+and none on release 2.0's database. Its four-state reset simulation did not
+compile (Icarus rejected the late-flip loop of that patch).
+
+**Route with fixed wiring** (tried before the fourth build's route, on its
+patched database, not committed). The other nets kept their wires as regular
+wiring encoded FIXED instead of special wiring, which the detailed router
+leaves in place but checks like its own nets, corner spacing included. Pin
+access took 633 s (291 s with special wiring), the first iteration left
+15,692 markers and the second 899, and the session held up to 42.2 GB. In
+its third iteration, after 2,532 s, the router stopped with DRT-1231 on the
+scan enable pin of a release 2.0 flip-flop (u_bank_2.wdata_q[208]) whose net
+was held; an explicit ``pin_access`` run on the same scratch database gave
+that pin an access point, so the cause is not known. The fourth build was
+therefore routed with special wiring, as the third was, and its corner
+spacing stays open (below).
+
 Layout
 ======
 
-runs/gpc_stall_layout.png is the third build's routed GDS as
+runs/gpc_stall_layout.png is the fourth build's routed GDS as
 flow/report/layout_picture.py draws it in ``make stall-finish``
 (build/gpc_stall/final/gpc_layout.png), the same view as release 2.0's
 runs/gpc_layout.png.

@@ -2,6 +2,53 @@
 Releases
 ========
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with the stall stop patched in as a functional
+ECO (:doc:`eco_stall`). **It is not signed off and not released.** The
+fourth build of its ECO stage, from the patch of commit 573a92e and the
+scripts of commit 6227507, was judged by the whole signoff run of level
+``gpc_stall`` (``make stall-signoff-level``, from the main checkout at
+commit 6227507 with the records of this build uncommitted)::
+
+    SIGNOFF FAIL gpc_stall (not signed off): 23 passed; failed: rtl, routing, electrical; open: equiv, drc, slack; not applicable: antenna, rebuilt, levels, faults, record
+
+with the misses listed in signoff/pending. ``signoff run --release`` admits
+nothing open, so it was not run for the variant. On release 2.0's database
+as rebuilt from commit 7737cf8 (SHA-256 352df2749026304c),
+``signoff run signoff/gpc.toml -j 5 --release`` from the same checkout gave::
+
+    SIGNOFF PASS gpc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Hand-off
+--------
+
+``make stall-handoff stall-handoff-check`` wrote build/gpc_stall/handoff/ from
+the fourth build, at commit 6227507 with this record uncommitted (the manifest
+says dirty), and its read-back passed. The manifest, with the first 16 digits
+of each SHA-256::
+
+    file                          bytes  sha256
+    gpc.gds                   182117414  ceda36501b3a1f1d
+    gpc.lef                       54845  730514361856766a
+    gpc.v                      12411321  e926ba42a3ac0d57
+    gpc_func.sdc                 152326  8b072eabe707856a
+    gpc_shift.sdc                156643  57407abda61ace60
+    gpc_SS.lib                   252609  b67d68c0eb5c2920
+    gpc_SS.spef               172730317  fb8d08cde83ebac1
+    gpc_TT.lib                   252578  38f8f88799e29a0b
+    gpc_TT.spef               172730317  fb8d08cde83ebac1
+    gpc_FF.lib                   252309  3c1ef27d61d7e523
+    gpc_FF.spef               172730317  fb8d08cde83ebac1
+    bank_to_engine.txt             5442  aa599192c88ff0a8
+
+The final database has SHA-256 c58942c87c450e14... The LEF is byte for byte
+release 2.0's, since the ECO keeps the outline, the pins and the
+obstructions. The read-back's own timing at SS reads setup -1.8 ps and hold
++18.5 ps with the variant's SPEF, the miss of signoff/pending. This hand-off
+is of a block that is not signed off, and it is not a release.
+
 Release 2.0
 ===========
 
@@ -104,8 +151,8 @@ With its misses listed in signoff/pending (README, Release 1.0), a second
 whole run gave::
 
     SIGNOFF OPEN gpc (not signed off): 24 passed; open: routing, drc, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
- No
-``signoff run --release`` was made, since its bars admit nothing open.
+
+No ``signoff run --release`` was made, since its bars admit nothing open.
 
 Hand-off
 --------

@@ -76,56 +76,81 @@ record, is the first closure run's block, which is not signed off.
 
 ### Release 2.1
 
-**Release 2.1 is not signed off.** Its function is checked and passes, and
-the third build of its ECO stage has made the variant's database from
-committed scripts with make alone (runs/eco_stall.rst): 2,703 cells added
-and 80 removed, no release 2.0 cell moved or resized, 4,641 nets rerouted
-against a patch list of 4,599 and 42 held nets released for the route, none
-outside those, and no router marker. No whole signoff run of level
-`gpc_stall` has been made. Groups of its checks were run on that database
-(runs/eco_stall.rst, Timing and checks after extraction): lvs, frozen,
-placement, bench, goals, electrical and clocks pass, hold passes at every
-corner and mode, and these items are open in signoff/pending:
+**Release 2.1 is not signed off.** The fourth build of its ECO stage made
+the variant's database from the committed patch (commit 573a92e) and
+scripts (commit 6227507) with make alone (runs/eco_stall.rst): 2,541 cells
+added and 80 removed, no release 2.0 cell moved or resized, 4,482 nets
+rerouted against a patch list of 4,437 and 45 held nets released for the
+route, none outside those, and no router marker. The whole signoff run of
+level `gpc_stall` on it (`make stall-signoff-level`, commit 6227507 with the
+records of this section uncommitted) gave:
 
-- setup at SS, -15.8 ps on 9 endpoints: release 2.0's own paths from the
-  network's reset register to clock gate enables (+10.3 ps in release 2.0),
-  slowed by the lane compares' resets on that register's net and by new
-  flip-flops on its leaf clock net;
-- routing, corner spacing on M2 (165) and M3 (417), every pair a rerouted
-  net beside a held one: the ECO's detailed router does not hold its wires
-  to those rules against the held nets' special wiring; the DRC deck finds
-  the same (M2.S.6, M3.S.6);
-- equiv, with a reason starting 'tool:': signoff's equiv leaves 16 of the
-  engine's syndrome registers undecided, and the own check
-  flow/check/equiv_points.py, which stands in for it, proves all 16.
+    SIGNOFF FAIL gpc_stall (not signed off): 23 passed; failed: rtl, routing, electrical; open: equiv, drc, slack; not applicable: antenna, rebuilt, levels, faults, record
 
-Of the variant's own checks on this build, the four-state reset simulation
-fails: Icarus does not compile the patch's late-flip loop as built. The
-committed patch now writes that term as a generate loop and the reset
-bench's pass count as the model's; on that patch the reset simulation,
-bench, coverage and mutants pass, but it synthesizes to another netlist, so
-it takes a new build of the ECO stage (runs/eco_stall.rst).
+lvs, frozen, placement, gatesim (24 of 24), bench, coverage, mutants,
+crossings, grid, power, ir, parasitics, corners, clocks, sdc, constrained,
+exceptions and the goals pass. The pending list was edited during the run,
+so the verdict names as failed what is now listed as open. These miss:
+
+- setup at SS, -1.8 ps on 2 endpoints: release 2.0's own path from the
+  network's reset register rst_network to a column carry clock gate's
+  enable (+10.3 ps in release 2.0, -15.8 ps in the third build). The lane
+  compares no longer reset from it and no new flip-flop joined its leaf net,
+  but the register's net and the next one still read more load than in
+  release 2.0 (11.7 against 10.9 fF, 26.4 against 24.2 fF), not yet
+  analysed;
+- electrical, slew at SS in both modes: one scan input,
+  u_network.g_row_first[5].hard_q[27] SI, at 320.7 ps against 320;
+- equiv: in the scheduler, 12 registers' next states differ from the
+  resynthesized netlist and 14 are unmatched (decode address and group
+  bits, the check strobes), and three registers of the final netlist have
+  no partner there (decode_address_q[31], group_q[21] and group_q[22]); 47
+  engine registers are undecided, the third build's 16 syndrome registers
+  among them. The third build's equiv left only those 16 undecided. This is
+  new with this build's synthesis and not yet analysed; gatesim and the
+  bench pass on the final netlist;
+- rtl: 2 registers' next states differ from the RTL, u_bank_5.addr_q[1] and
+  u_scheduler.decode_address_q[31] (release 2.0's register, which the
+  variant's synthesis merged with another and which nothing reads, keeps its
+  old cone); rtl was not run on the third build;
+- routing, corner spacing on M2 (163 pairs), M3 (371) and M4 (2), every
+  pair a rerouted net beside a held one: the ECO's detailed router does not
+  hold its wires to those rules against the held nets' special wiring (a
+  route with the held nets as fixed regular wiring, which it does check,
+  stopped with DRT-1231, runs/eco_stall.rst);
+- drc, the deck's corner-to-corner rules in its 112 windows: M2.S.6 62 and
+  M3.S.6 148, of the same cause.
+
+Every own check of the variant passes on this build (reset simulation, scan
+shift, insertion delay, utilization, SLVT share, hold at the SRAM inputs and
+in shift, bank-to-engine) except equiv points, which stands in for equiv's
+undecided registers: it stops on the run's unmatched and differing registers,
+which it does not read, as it should. Release 2.0's own `signoff run
+signoff/gpc.toml -j 5 --release` on its rebuilt database, from the same
+checkout, gave `SIGNOFF PASS gpc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench against the model | bit-exact | 15 of 15 bench items on the RTL, release 2.0's cases and the stall sets | `signoff run signoff/gpc_stall.toml --only design,bench`, patch of commit a44c16f |
+| bench against the model | bit-exact | 15 of 15 bench items on the RTL, release 2.0's cases and the stall sets; gatesim 24 of 24 | whole signoff run of `gpc_stall`, fourth build |
 | stalled frame | goal 2,098 to 2,100 cycles | 2,099 cycles (`bench_stall_frame_cycles`) | same run |
 | four-pass frame | 3,950 cycles | 3,154 cycles | same run |
-| coverage, mutants | as release 2.0 | both pass; seven survivors (runs/mutant_survivors.rst) | `--only coverage,mutants`, same patch |
-| cells added | goal at most 2,814 (from the patch's 2,558) | 2,703 | runs/eco_stall.rst, third build |
-| clock at SS | 893 ps | setup -15.8 ps at SS (open), hold met at FF, both modes | runs/eco_stall.rst, third build, signoff slack |
-| layout | no short, no open | lvs passes (0 shorts, 0 of 77,975 nets open) | same build, signoff lvs |
-| routing, DRC | LEF rules and the deck | fail: corner spacing, 165 pairs on M2 and 417 on M3 (open) | same build, signoff routing and drc |
+| coverage, mutants | as release 2.0 | both pass; seven survivors, none changes a port (runs/mutant_survivors.rst) | same run |
+| cells added | goal at most 2,814 (from the patch's 2,558) | 2,541 | same run, goals |
+| clock at SS | 893 ps | setup -1.8 ps at SS (open), hold met at FF, both modes | same run, slack |
+| layout | no short, no open | lvs passes | same run |
+| routing, DRC | LEF rules and the deck | fail: corner spacing (open) | same run, routing and drc |
 | scan | 16 balanced, non-inverting chains | chains of 1,281 (one of 1,282); 23 of 32 new flip-flops across leaf nets | runs/eco_stall.rst |
 
-Open for release 2.1, besides the rows above: a build of the ECO stage from
-the committed patch with those misses mended, the whole signoff run of
-level `gpc_stall`, `signoff run --release`, and `make stall-handoff`. The single clean `make signoff` of both levels on one
+`make stall-handoff stall-handoff-check` wrote the variant's hand-off
+folder from this build and its read-back passed (runs/release.rst, Release
+2.1); it is the hand-off of a block that is not signed off. Open for release
+2.1, besides the rows above: `signoff run --release` of the variant, which
+cannot pass while items are open. The single clean `make signoff` of both levels on one
 commit, with its stage table, has not been run, so neither release has a
-sign-off run that includes the ECO (doc/design_review.rst, E2). With the
-third build's route of 102 minutes in three sessions, the stages of both
-levels to their views take about 4 h 15 min on this machine before the two
-signoff runs.
+sign-off run that includes the ECO (doc/design_review.rst, E2). With this
+build's route of five sessions (2 h 9 min), the stages of both levels to
+their views took 4 h 41 min on this machine before the two signoff runs,
+which leaves little of the six hours that the run may take.
 
 ## Rebuilding the block
 
@@ -257,6 +282,8 @@ Open, and weaknesses written down in the records:
 
 Release 2.0's figures come from the sign-off run: commit 6902831 for every
 stage and 9bad6b6 for the signoff run (RTL of commit 2a78497), and from the
-commits named in each record in runs/. Release 2.1's come from the third
-build of its ECO stage (patch of commit a44c16f, scripts of commit 8dda550)
-and the signoff check groups and own checks run on it (runs/eco_stall.rst).
+commits named in each record in runs/. Release 2.1's come from the fourth
+build of its ECO stage (patch of commit 573a92e, scripts of commit 6227507)
+and the whole signoff run and own checks on it (runs/eco_stall.rst), from
+the main checkout at commit 6227507 with the records uncommitted; they are
+committed in the commit that follows it.
