@@ -280,10 +280,11 @@ resynthesized netlist and 14 are unmatched (decode_address_q bits,
 group_q[18] to [20] and [29] to [31], the two check strobes and
 decode_access_q[0]), and three registers of the final netlist have no
 partner in it: decode_address_q[31], group_q[21] and group_q[22]. The
-differing registers read group_q bits that this build's variant synthesis
-merged away, so the cause may lie in how the patch matched registers rather
-than in its logic; gatesim (24 of 24 runs) and the bench pass on the final
-netlist. 47 engine registers are undecided (the 16 syndrome registers,
+variant's synthesis of this build names group_q[20] to [23] $_SDFF_PP0_
+cells, where release 2.0, and so the final netlist, has $_SDFFE_PP0P_, so
+the cause may lie in how the registers are matched rather than in the
+logic; that has not been checked. gatesim (24 of 24 runs) and the bench
+pass on the final netlist. 47 engine registers are undecided (the 16 syndrome registers,
 locator_1_q, locator_2_q and use_locator_1_q). The own check
 flow/check/equiv_points.py, run after the signoff run, stopped on the first
 unmatched register (line 48 of the run's points.txt is not read by this
