@@ -26,8 +26,9 @@ The netlist change
 ------------------
 
 The variant's database is made from release 2.0's final database by the
-stage in flow/make/stall.mk, three steps that each rerun only when their
-inputs' content changes:
+stage in flow/make/stall.mk, four steps that each rerun only when their
+inputs' content changes: the patch, its cells placed, its nets routed, and the
+routed result repaired.
 
 ============================ ==================================================
 step                         does
@@ -35,21 +36,39 @@ step                         does
 flow/eco/patch.py            compares both netlists endpoint by endpoint
                              (simulation, then ABC) and writes the cones of
                              the endpoints that changed and of the new
-                             registers, copied from the variant's netlist
+                             registers, copied from the variant's netlist,
+                             the release 2.0 registers that the variant's
+                             synthesis merged away, and the registers whose
+                             cell type in their name changed
 flow/eco/leaf_slack.tcl      reads release 2.0's worst register slack on
                              each leaf clock net, from its own extraction
-flow/eco/apply.tcl           adds them to release 2.0's database with every
-                             release 2.0 cell locked and clear of its wiring,
-                             removes the cells left without a load, stitches
-                             the new flip-flops into the scan chains (on leaf
-                             clock nets with 40 ps of slack or more), puts a
-                             buffer in front of the new loads of release 2.0
-                             nets that they overload, and repairs the patch's
-                             own nets on pessimistic wires
+flow/eco/apply.tcl           adds the patch to release 2.0's database with
+                             every release 2.0 cell locked and clear of its
+                             wiring, removes the cells left without a load and
+                             the merged registers (an inverter keeps each
+                             one's chain parity), renames registers as the
+                             variant names them, stitches the new flip-flops
+                             into the scan chains (on leaf clock nets with
+                             40 ps of slack or more), puts a buffer in front
+                             of the new loads of release 2.0 nets that they
+                             overload, and repairs the patch's own nets on
+                             pessimistic wires
 flow/eco/route.tcl,          routes the patch nets in a scratch copy in which
-splice.py, compare.py        every other net is held as special wiring,
-                             copies the new wiring back and checks that no
-                             other net's wiring changed
+splice.py                    every other net is held as special wiring, and
+                             copies the new wiring back; a session that leaves
+                             markers releases the held nets in them (from the
+                             second session on, those beside them too)
+flow/eco/corners.py          checks the patch and released nets' wiring
+                             with the router's checker in boxes and mends the
+                             corner spacing pairs against held line ends that
+                             the router does not see, by extending the patch
+                             wire's end; it stops on a marker that it cannot
+                             clear
+flow/eco/timing.tcl          swaps cells on paths under 5 ps of setup slack,
+                             and drivers of pins over 310 ps of slew, to a
+                             faster threshold flavour of the same footprint,
+                             timed on an extraction of the routed patch
+flow/eco/compare.py          checks that no other net's wiring changed
 ============================ ==================================================
 
 ``make stall-finish``, ``stall-gds``, ``stall-views``, ``stall-handoff`` and

@@ -1,6 +1,7 @@
 """ECO compare: wiring and cells of the ECO database against release 2.0's final database (openroad -python)."""
 
 import os
+import re
 import sys
 
 # No bytecode next to the scripts, whose folder the ECO stage hashes
@@ -90,8 +91,12 @@ def main():
         problems.append(f"{len(unexpected)} nets outside the patch list were rerouted, such as {unexpected[:5]}")
     if moved:
         problems.append(f"{len(moved)} release 2.0 cells moved, such as {moved[:3]}")
-    if resized:
-        problems.append(f"{len(resized)} release 2.0 cells resized, such as {resized[:3]}")
+    # The timing step swaps threshold flavours of one size, and nothing may change a cell's size
+    flavour = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+    sized = [line for line in resized
+             if flavour.sub("", line.split()[1]) != flavour.sub("", line.split()[3])]
+    if sized:
+        problems.append(f"{len(sized)} release 2.0 cells changed size, such as {sized[:3]}")
     if problems:
         raise EcoError("; ".join(problems))
     print(f"ECO database matches release 2.0 outside the patch (report in {reports}/compare.txt)")

@@ -671,6 +671,16 @@ def main():
     for key in only_variant:
         if key[0] != "register" or key[1] in base.registers:
             fail(f"endpoint {key} of the variant is missing from release 2.0")
+    for key in only_base:
+        if key[0] != "register" or key[1] not in base.registers or key[1] in variant.registers:
+            fail(f"endpoint {key} of release 2.0 is missing from the variant")
+    merged = sorted({base.registers[key[1]] for key in only_base})
+
+    # Registers whose cell type in their name changed, such as an enable that synthesis now folds into the logic:
+    # the final netlist takes the variant's names, since equivalence pairs registers by their whole name
+    renamed = sorted([base.registers[register], variant.registers[register]]
+                     for register in set(base.registers) & set(variant.registers)
+                     if base.registers[register] != variant.registers[register])
 
     base_values = base.simulate()
     variant_values = variant.simulate()
@@ -693,18 +703,20 @@ def main():
 
     with open(os.path.join(folder, "patch.json"), "w") as stream:
         json.dump({"nets": patch.new_nets, "cells": patch.new_cells, "flops": patch.flops,
-                   "connect": patch.connect}, stream, indent=1)
+                   "connect": patch.connect, "remove": merged, "rename": renamed}, stream, indent=1)
     with open(os.path.join(folder, "endpoints.txt"), "w") as stream:
         for key in changed:
             stream.write("changed\t" + "\t".join(key) + "\n")
         for key in only_variant:
             stream.write("added\t" + "\t".join(key) + "\n")
         for key in only_base:
-            stream.write("kept\t" + "\t".join(key) + "\n")
+            stream.write("removed\t" + "\t".join(key) + "\n")
+        for old_name, new_name in renamed:
+            stream.write(f"renamed\t{old_name}\t{new_name}\n")
     print(f"patch: {len(changed)} endpoints changed, {len(patch.flops)} registers added, "
           f"{len(patch.new_cells)} cells and {len(patch.new_nets)} nets copied "
           f"({patch.buffers_left_out} synthesis buffers left out), "
-          f"{len(only_base)} endpoints of release 2.0 registers that the variant merged kept as they are")
+          f"{len(merged)} release 2.0 registers that the variant merged removed, {len(renamed)} registers renamed")
 
 
 if __name__ == "__main__":

@@ -144,6 +144,64 @@ if {$violations} {
       lappend found $name
     }
   }
+
+  # From the second session on, the held nets beside each marker go too. Markers left after a release sat in the
+  # few spots where the router needs room, and there the next session met the next held net, one a session.
+  if {[llength $released]} {
+    set units [$block getDbUnitsPerMicron]
+    set margin [expr {round(0.1 * $units)}]
+    set step [expr {2 * $units}]
+    set buckets {}
+    foreach {- x1 y1 x2 y2 layer} [regexp -all -inline \
+        {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\) on Layer (\S+)} $report] {
+      set box [list $layer {*}[lmap value [list $x1 $y1] {expr {round($value * $units) - $margin}}] \
+        {*}[lmap value [list $x2 $y2] {expr {round($value * $units) + $margin}}]]
+      if {[lindex $box 3] - [lindex $box 1] > $step || [lindex $box 4] - [lindex $box 2] > $step} {
+        error "marker box $box is wider than the search step"
+      }
+      dict lappend buckets [expr {[lindex $box 1] / $step}],[expr {[lindex $box 2] / $step}] $box
+    }
+    if {![dict size $buckets]} {
+      error "no marker box read from $reports/route_drc.rpt"
+    }
+    set beside 0
+    foreach net [$block getNets] {
+      set name [$net getName]
+      if {![$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $patch $name] || $name in $found} {
+        continue
+      }
+      set hit 0
+      foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+          if {[$shape isVia]} continue
+          set layer [[$shape getTechLayer] getName]
+          set x1 [$shape xMin]
+          set y1 [$shape yMin]
+          set x2 [$shape xMax]
+          set y2 [$shape yMax]
+          for {set i [expr {($x1 - $step) / $step}]} {$i <= $x2 / $step && !$hit} {incr i} {
+            for {set j [expr {($y1 - $step) / $step}]} {$j <= $y2 / $step && !$hit} {incr j} {
+              if {![dict exists $buckets $i,$j]} continue
+              foreach box [dict get $buckets $i,$j] {
+                lassign $box box_layer bx1 by1 bx2 by2
+                if {$box_layer eq $layer && $x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
+                  set hit 1
+                }
+              }
+            }
+          }
+          if {$hit} break
+        }
+        if {$hit} break
+      }
+      if {$hit} {
+        lappend found $name
+        incr beside
+      }
+    }
+    puts "Held nets beside the markers: $beside"
+  }
+
   set file [open $::env(ECO_RELEASED_NETS) w]
   foreach name [concat $released $found] {
     puts $file $name

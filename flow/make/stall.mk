@@ -57,6 +57,9 @@ PATCHED_DATABASE := $(ECO_FOLDER)/$(BLOCK)_patched.odb
 PATCH_NETS := $(ECO_FOLDER)/patch_nets.txt
 RELEASED_NETS := $(ECO_FOLDER)/released_nets.txt
 SCRATCH_DATABASE := $(ECO_FOLDER)/$(BLOCK)_scratch_routed.odb
+SPLICED_DATABASE := $(ECO_FOLDER)/$(BLOCK)_spliced.odb
+CORNERED_DATABASE := $(ECO_FOLDER)/$(BLOCK)_corners.odb
+CORNERED_SPEF := $(ECO_FOLDER)/$(BLOCK)_corners.spef
 TREE_SCAN_CHAIN_FILE := $(ECO_FOLDER)/scan_chains.txt
 
 PATCH_INPUTS := $(SYNTH_NETLIST) $(BASE_FINAL_DATABASE) flow/eco/netlist_dump.tcl flow/eco/patch.py $(FLOW_LIBRARY)
@@ -64,7 +67,9 @@ APPLY_INPUTS := $(PATCH_FILE) $(BASE_FINAL_DATABASE) $(BASE_FINAL_SPEF) $(BASE_S
   flow/eco/apply.tcl flow/eco/wiring.tcl \
   $(BACK_END_LIBRARY) $(FLOW_BLOCK_DIR)/setup.tcl constraints/gpc_func.sdc
 ROUTE_INPUTS := $(PATCHED_DATABASE) $(PATCH_NETS) $(BASE_FINAL_DATABASE) flow/eco/route.tcl flow/eco/wiring.tcl \
-  flow/eco/wiring.py flow/eco/splice.py flow/eco/compare.py $(BACK_END_LIBRARY) $(FLOW_BLOCK_DIR)/setup.tcl
+  flow/eco/wiring.py flow/eco/splice.py $(BACK_END_LIBRARY) $(FLOW_BLOCK_DIR)/setup.tcl
+REPAIR_INPUTS := $(SPLICED_DATABASE) $(BASE_FINAL_DATABASE) flow/eco/corners.py flow/eco/wiring.py flow/lib/extract.tcl \
+  flow/eco/timing.tcl flow/eco/compare.py constraints/gpc_func.sdc $(BACK_END_LIBRARY) $(FLOW_BLOCK_DIR)/setup.tcl
 
 $(ECO_FOLDER)/patch_inputs.sha256: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(PATCH_INPUTS),$(TOOLS))
@@ -72,6 +77,8 @@ $(ECO_FOLDER)/apply_inputs.sha256: $(PATCH_FILE) FORCE
 	$(call stamp,$(APPLY_INPUTS),$(TOOLS))
 $(ECO_FOLDER)/route_inputs.sha256: $(PATCHED_DATABASE) FORCE
 	$(call stamp,$(ROUTE_INPUTS),$(TOOLS))
+$(ECO_FOLDER)/repair_inputs.sha256: $(SPLICED_DATABASE) FORCE
+	$(call stamp,$(REPAIR_INPUTS),$(TOOLS))
 
 # Endpoints compared by simulation and ABC, cones copied from the variant's netlist
 $(PATCH_FILE): $(ECO_FOLDER)/patch_inputs.sha256
@@ -94,10 +101,10 @@ $(PATCHED_DATABASE): $(ECO_FOLDER)/apply_inputs.sha256
 	  STAGE_REPORTS=$(ECO_FOLDER)/reports $(OPENROAD) flow/eco/apply.tcl > $(ECO_FOLDER)/apply.log
 $(PATCH_NETS) $(TREE_SCAN_CHAIN_FILE): $(PATCHED_DATABASE)
 
-# Patch nets routed in a scratch copy, spliced into the patched database, and the wiring compared with release 2.0's
+# Patch nets routed in a scratch copy and spliced into the patched database
 # A route session that leaves markers names the held nets in their way and stops; the next one, five in all at
 # most, routes those nets with the patch.
-$(ECO_DATABASE): $(ECO_FOLDER)/route_inputs.sha256
+$(SPLICED_DATABASE): $(ECO_FOLDER)/route_inputs.sha256
 	rm -f $(RELEASED_NETS) $(ECO_FOLDER)/route_*.log
 	for session in 1 2 3 4 5; do \
 	  ECO_PATCHED_DATABASE=$(PATCHED_DATABASE) ECO_PATCH_NETS=$(PATCH_NETS) ECO_ROUTED_DATABASE=$(SCRATCH_DATABASE) \
@@ -109,6 +116,18 @@ $(ECO_DATABASE): $(ECO_FOLDER)/route_inputs.sha256
 	ECO_PATCHED_DATABASE=$(PATCHED_DATABASE) ECO_ROUTED_DATABASE=$(SCRATCH_DATABASE) ECO_PATCH_NETS=$(PATCH_NETS) \
 	  ECO_RELEASED_NETS=$(RELEASED_NETS) ECO_DATABASE=$@ $(call TIMED_AS,eco_splice) openroad -python -no_splash -exit flow/eco/splice.py \
 	  > $(ECO_FOLDER)/splice.log
+
+# Corner spacing against held wiring mended on the patch's own wires, threshold swaps from an extraction of the
+# result, and the wiring compared with release 2.0's
+$(ECO_DATABASE): $(ECO_FOLDER)/repair_inputs.sha256
+	ECO_SPLICED_DATABASE=$(SPLICED_DATABASE) ECO_DATABASE=$(CORNERED_DATABASE) ECO_PATCH_NETS=$(PATCH_NETS) \
+	  ECO_RELEASED_NETS=$(RELEASED_NETS) STAGE_REPORTS=$(ECO_FOLDER)/corner_reports NUM_CORES=$(NUM_CORES) \
+	  $(call TIMED_AS,eco_corners) openroad -python -no_splash -exit flow/eco/corners.py > $(ECO_FOLDER)/corners.log
+	DATABASE=$(CORNERED_DATABASE) SPEF=$(CORNERED_SPEF) $(call TIMED_AS,eco_extract) openroad -no_init -no_splash \
+	  -threads $(NUM_CORES) -exit flow/lib/extract.tcl > $(ECO_FOLDER)/extract.log
+	ECO_SPLICED_DATABASE=$(CORNERED_DATABASE) ECO_SPLICED_SPEF=$(CORNERED_SPEF) ECO_SDC=constraints/gpc_func.sdc \
+	  ECO_DATABASE=$@ STAGE_REPORTS=$(ECO_FOLDER)/reports $(call TIMED_AS,eco_timing) openroad -no_init -no_splash \
+	  -threads $(NUM_CORES) -exit flow/eco/timing.tcl > $(ECO_FOLDER)/timing.log
 	ECO_START_DATABASE=$(BASE_FINAL_DATABASE) ECO_DATABASE=$@ ECO_PATCH_NETS=$(PATCH_NETS) \
 	  ECO_RELEASED_NETS=$(RELEASED_NETS) STAGE_REPORTS=$(ECO_FOLDER)/reports $(call TIMED_AS,eco_compare) openroad -python -no_splash -exit \
 	  flow/eco/compare.py > $(ECO_FOLDER)/compare.log || { rm -f $@; exit 1; }
