@@ -173,3 +173,13 @@ not traced).
      - 0 router markers after five sessions; 4,482 nets rerouted, none outside the patch list and the 45 released nets; signoff lvs passes; corner spacing 163 M2, 371 M3, 2 M4
      - 2,541 cells added, 80 removed
      - :doc:`eco_stall`
+   * - ECO 1, fifth build
+     - patch 573a92e, scripts dc4cd17, by make to the corner repair, then by hand
+     - merged register removed, 7 registers renamed, threshold swaps after extraction, corner repair (stopped on one marker); whole signoff run (FAIL: routing; open: equiv, drc)
+     - +7.3 (signoff, extracted)
+     - 0
+     - +2.6 (FF, signoff, extracted)
+     - 0
+     - 0 router markers after four sessions; 4,506 nets rerouted, none outside the patch list and the 50 released nets; signoff lvs passes; corner spacing 168 M2, 355 M3, 1 M4, 1 M5
+     - 2,549 cells added (7 renamed), 96 removed
+     - :doc:`eco_stall`

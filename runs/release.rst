@@ -7,17 +7,18 @@ Release 2.1
 
 Release 2.1 is release 2.0 with the stall stop patched in as a functional
 ECO (:doc:`eco_stall`). **It is not signed off and not released.** The
-fourth build of its ECO stage, from the patch of commit 573a92e and the
-scripts of commit 6227507, was judged by the whole signoff run of level
-``gpc_stall`` (``make stall-signoff-level``, from the main checkout at
-commit 6227507 with the records of this build uncommitted)::
+fifth build of its ECO stage, from the patch of commit 573a92e and the
+scripts of commit dc4cd17 (its last steps run by hand once the corner repair
+had stopped), was judged by the whole signoff run of level ``gpc_stall``
+(``make stall-signoff-level``, from the main checkout at commit dc4cd17 with
+the records of this build uncommitted)::
 
-    SIGNOFF FAIL gpc_stall (not signed off): 23 passed; failed: rtl, routing, electrical; open: equiv, drc, slack; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL gpc_stall (not signed off): 26 passed; failed: routing; open: equiv, drc; not applicable: antenna, rebuilt, levels, faults, record
 
 with the misses listed in signoff/pending. ``signoff run --release`` admits
 nothing open, so it was not run for the variant. On release 2.0's database
 as rebuilt from commit 7737cf8 (SHA-256 352df2749026304c),
-``signoff run signoff/gpc.toml -j 5 --release`` from the same checkout gave::
+``signoff run signoff/gpc.toml -j 5 --release`` from commit 6227507 gave::
 
     SIGNOFF PASS gpc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
@@ -25,29 +26,30 @@ Hand-off
 --------
 
 ``make stall-handoff stall-handoff-check`` wrote build/gpc_stall/handoff/ from
-the fourth build, at commit 6227507 with this record uncommitted (the manifest
+the fifth build, at commit dc4cd17 with this record uncommitted (the manifest
 says dirty), and its read-back passed. The manifest, with the first 16 digits
 of each SHA-256::
 
-    file                          bytes  sha256
-    gpc.gds                   182117414  ceda36501b3a1f1d
-    gpc.lef                       54845  730514361856766a
-    gpc.v                      12411321  e926ba42a3ac0d57
-    gpc_func.sdc                 152326  8b072eabe707856a
-    gpc_shift.sdc                156643  57407abda61ace60
-    gpc_SS.lib                   252609  b67d68c0eb5c2920
-    gpc_SS.spef               172730317  fb8d08cde83ebac1
-    gpc_TT.lib                   252578  38f8f88799e29a0b
-    gpc_TT.spef               172730317  fb8d08cde83ebac1
-    gpc_FF.lib                   252309  3c1ef27d61d7e523
-    gpc_FF.spef               172730317  fb8d08cde83ebac1
-    bank_to_engine.txt             5442  aa599192c88ff0a8
+    file                           bytes  sha256
+    gpc.gds                    182191292  b618cf3b9a4f32cf
+    gpc.lef                        54845  730514361856766a
+    gpc.v                       12410291  e21fbcca1c3c7ab7
+    gpc_func.sdc                  143030  f240a545cc31cf05
+    gpc_shift.sdc                 157307  c332b8dfe823bd8c
+    gpc_SS.lib                    252607  9ef7535ee922c2db
+    gpc_SS.spef                172736241  4ba40e6da72289ad
+    gpc_TT.lib                    252576  dbb1f4e272d59853
+    gpc_TT.spef                172736241  4ba40e6da72289ad
+    gpc_FF.lib                    252309  62f283c2a434ae7b
+    gpc_FF.spef                172736241  4ba40e6da72289ad
+    bank_to_engine.txt              5451  66dcb5ea7a2f50f1
 
-The final database has SHA-256 c58942c87c450e14... The LEF is byte for byte
+The final database has SHA-256 bf56f85540c3a05d... The LEF is byte for byte
 release 2.0's, since the ECO keeps the outline, the pins and the
-obstructions. The read-back's own timing at SS reads setup -1.8 ps and hold
-+18.5 ps with the variant's SPEF, the miss of signoff/pending. This hand-off
-is of a block that is not signed off, and it is not a release.
+obstructions. The read-back's own timing at SS reads setup +7.3 ps and hold
++18.4 ps with the variant's SPEF. The bank-to-engine report's worst cycle is
+4 at +135.7 ps (release 2.0: +137.1 ps). This hand-off is of a block that is
+not signed off, and it is not a release.
 
 Release 2.0
 ===========

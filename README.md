@@ -76,81 +76,70 @@ record, is the first closure run's block, which is not signed off.
 
 ### Release 2.1
 
-**Release 2.1 is not signed off.** The fourth build of its ECO stage made
-the variant's database from the committed patch (commit 573a92e) and
-scripts (commit 6227507) with make alone (runs/eco_stall.rst): 2,541 cells
-added and 80 removed, no release 2.0 cell moved or resized, 4,482 nets
-rerouted against a patch list of 4,437 and 45 held nets released for the
-route, none outside those, and no router marker. The whole signoff run of
-level `gpc_stall` on it (`make stall-signoff-level`, commit 6227507 with the
-records of this section uncommitted) gave:
+**Release 2.1 is not signed off.** The fifth build of its ECO stage
+(runs/eco_stall.rst) made the variant's database from the committed patch
+(commit 573a92e) and the scripts of commit dc4cd17: 2,542 cells added, 89
+removed (release 2.0's register decode_address_q[31], which the variant's
+synthesis merged, among them) and 7 registers renamed as the variant names
+them, no release 2.0 cell moved and 21 swapped to a faster threshold flavour
+of the same size, 4,506 nets rerouted against a patch list of 4,462 and 50
+held nets released for the route, none outside those. The new corner repair
+step (flow/eco/corners.py) mended 527 of the 609 router markers on patch
+nets, most of them corner spacing pairs against held wiring, but stopped on
+one end-of-line keepout between two patch nets, so make stopped and its
+database was not written. The threshold swaps, the compare and the finish
+were then run by hand from the spliced database without the corner repair.
+The whole signoff run of level `gpc_stall` on it (`make stall-signoff-level`
+from commit dc4cd17, records uncommitted) gave:
 
-    SIGNOFF FAIL gpc_stall (not signed off): 23 passed; failed: rtl, routing, electrical; open: equiv, drc, slack; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL gpc_stall (not signed off): 26 passed; failed: routing; open: equiv, drc; not applicable: antenna, rebuilt, levels, faults, record
 
-lvs, frozen, placement, gatesim (24 of 24), bench, coverage, mutants,
-crossings, grid, power, ir, parasitics, corners, clocks, sdc, constrained,
-exceptions and the goals pass. The pending list was edited during the run,
-so the verdict names as failed what is now listed as open. These miss:
+Setup (+7.3 ps at SS), hold (+2.6 ps at FF), electrical, rtl, frozen (96
+changes under except), lvs, placement, gatesim (24 of 24), bench,
+coverage, mutants, crossings, grid, power, ir, parasitics, corners,
+clocks, sdc, constrained, exceptions and the goals pass. These miss:
 
-- setup at SS, -1.8 ps on 2 endpoints: release 2.0's own path from the
-  network's reset register rst_network to a column carry clock gate's
-  enable (+10.3 ps in release 2.0, -15.8 ps in the third build). The lane
-  compares no longer reset from it and no new flip-flop joined its leaf net,
-  but the register's net and the next one still read more load than in
-  release 2.0 (11.7 against 10.9 fF, 26.4 against 24.2 fF), not yet
-  analysed;
-- electrical, slew at SS in both modes: one scan input,
-  u_network.g_row_first[5].hard_q[27] SI, at 320.7 ps against 320;
-- equiv: in the scheduler, 12 registers' next states differ from the
-  resynthesized netlist and 14 are unmatched (decode address and group
-  bits, the check strobes), and three registers of the final netlist have
-  no partner there (decode_address_q[31], group_q[21] and group_q[22]); 47
-  engine registers are undecided, the third build's 16 syndrome registers
-  among them. The third build's equiv left only those 16 undecided. This is
-  new with this build's synthesis and not yet analysed; gatesim and the
-  bench pass on the final netlist;
-- rtl: 2 registers' next states differ from the RTL, u_bank_5.addr_q[1] and
-  u_scheduler.decode_address_q[31] (release 2.0's register, which the
-  variant's synthesis merged with another and which nothing reads, keeps its
-  old cone); rtl was not run on the third build;
-- routing, corner spacing on M2 (163 pairs), M3 (371) and M4 (2), every
-  pair a rerouted net beside a held one: the ECO's detailed router does not
-  hold its wires to those rules against the held nets' special wiring (a
-  route with the held nets as fixed regular wiring, which it does check,
-  stopped with DRT-1231, runs/eco_stall.rst);
-- drc, the deck's corner-to-corner rules in its 112 windows: M2.S.6 62 and
-  M3.S.6 148, of the same cause.
+- routing, corner spacing between rerouted nets and held wiring: 168 pairs
+  on M2, 355 on M3, 1 on M4 and 1 on M5 (the M5 pair was not on the pending
+  list, so routing reads failed), since this database lacks the corner
+  repair;
+- drc, the deck's M2.S.6 (71) and M3.S.6 (151) in its 112 windows, of the
+  same cause;
+- equiv: 16 syndrome registers undecided, a 'tool:' row; the own check
+  flow/check/equiv_points.py proves all 16 with ABC and passes.
 
-Every own check of the variant passes on this build (reset simulation, scan
-shift, insertion delay, utilization, SLVT share, hold at the SRAM inputs and
-in shift, bank-to-engine) except equiv points, which stands in for equiv's
-undecided registers: it stops on the run's unmatched and differing registers,
-which it does not read, as it should. Release 2.0's own `signoff run
-signoff/gpc.toml -j 5 --release` on its rebuilt database, from the same
-checkout, gave `SIGNOFF PASS gpc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
+Every own check passes (reset, scan shift through 16 chains of 1,281,
+insertion delay 217.1 to 328.0 ps at SS, SLVT 6.01%, hold +10.4 ps at the
+SRAM inputs and +2.9 ps in shift, bank-to-engine cycle 4 at +135.7 ps). The
+own checks that the level's make started were stopped when make began to
+rebuild the ECO stage, and were run again on their own; the hand-off make
+also rebuilt the patched source copy (same content) two minutes into the
+signoff run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench against the model | bit-exact | 15 of 15 bench items on the RTL, release 2.0's cases and the stall sets; gatesim 24 of 24 | whole signoff run of `gpc_stall`, fourth build |
-| stalled frame | goal 2,098 to 2,100 cycles | 2,099 cycles (`bench_stall_frame_cycles`) | same run |
+| bench against the model | bit-exact | 15 of 15 bench items, gatesim 24 of 24 | whole signoff run of `gpc_stall`, fifth build |
+| stalled frame | goal 2,098 to 2,100 cycles | 2,099 cycles | same run |
 | four-pass frame | 3,950 cycles | 3,154 cycles | same run |
-| coverage, mutants | as release 2.0 | both pass; seven survivors, none changes a port (runs/mutant_survivors.rst) | same run |
-| cells added | goal at most 2,814 (from the patch's 2,558) | 2,541 | same run, goals |
-| clock at SS | 893 ps | setup -1.8 ps at SS (open), hold met at FF, both modes | same run, slack |
+| cells added | goal at most 2,690 (from the patch's 2,446) | 2,549 (7 renamed registers counted) | same run, goals |
+| clock at SS | 893 ps | setup +7.3 ps at SS, hold +2.6 ps at FF, 36 of 36 slack items | same run |
 | layout | no short, no open | lvs passes | same run |
-| routing, DRC | LEF rules and the deck | fail: corner spacing (open) | same run, routing and drc |
-| scan | 16 balanced, non-inverting chains | chains of 1,281 (one of 1,282); 23 of 32 new flip-flops across leaf nets | runs/eco_stall.rst |
+| routing, DRC | LEF rules and the deck | fail: corner spacing (mending step not in this database) | same run |
+| scan | 16 balanced, non-inverting chains | 16 chains of 1,281; 24 of 32 new flip-flops across leaf nets | own checks, runs/eco_stall.rst |
 
-`make stall-handoff stall-handoff-check` wrote the variant's hand-off
-folder from this build and its read-back passed (runs/release.rst, Release
-2.1); it is the hand-off of a block that is not signed off. Open for release
-2.1, besides the rows above: `signoff run --release` of the variant, which
-cannot pass while items are open. The single clean `make signoff` of both levels on one
-commit, with its stage table, has not been run, so neither release has a
-sign-off run that includes the ECO (doc/design_review.rst, E2). With this
-build's route of five sessions (2 h 9 min), the stages of both levels to
-their views took 4 h 41 min on this machine before the two signoff runs,
-which leaves little of the six hours that the run may take.
+Open for release 2.1: a build with the committed corner repair in it (run
+by hand on the fifth build's spliced database, it patched all 528 markers it
+judges and passed, but its result was not timed or signed off; the markers
+it leaves at its box seams are not failed, a written weakness), the route's sessions
+(four, 2 h 30 min), `signoff run --release` of the variant, and the single
+clean `make signoff` of both levels on one commit with its stage table, so
+neither release has a sign-off run that includes the ECO
+(doc/design_review.rst, E2). The fifth build's stages of both levels took
+5 h 41 min to their views on a shared machine, over the six hours once the
+signoff runs are added. `make stall-handoff stall-handoff-check` wrote the
+variant's hand-off folder from the fifth build and its read-back passed
+(runs/release.rst, Release 2.1); it is the hand-off of a block that is not
+signed off.
 
 ## Rebuilding the block
 
@@ -282,8 +271,7 @@ Open, and weaknesses written down in the records:
 
 Release 2.0's figures come from the sign-off run: commit 6902831 for every
 stage and 9bad6b6 for the signoff run (RTL of commit 2a78497), and from the
-commits named in each record in runs/. Release 2.1's come from the fourth
-build of its ECO stage (patch of commit 573a92e, scripts of commit 6227507)
-and the whole signoff run and own checks on it (runs/eco_stall.rst), from
-the main checkout at commit 6227507 with the records uncommitted; they are
-committed in the commit that follows it.
+commits named in each record in runs/. Release 2.1's come from the fifth build of its ECO stage (patch of commit 573a92e, scripts of
+commit dc4cd17, its last steps by hand) and the whole signoff run and own checks on it
+(runs/eco_stall.rst), from the main checkout at commit dc4cd17 with the records uncommitted;
+they are committed in the commit that follows it.
