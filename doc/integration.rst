@@ -138,9 +138,9 @@ sampled high (interface document, Reset).
 Port budgets
 ============
 
-All budgets are in ps from the mean clock arrival at the registers, in both
-modes. The block drives and is driven as if through a BUFx2_ASAP7_75t_R, and
-every output carries 5 fF.
+The budgets below are those of mode ``func``, in ps, and are counted from the
+mean clock arrival at the registers. The block drives and is driven as if
+through a BUFx2_ASAP7_75t_R, and every output carries 5 fF.
 
 ============================================ =========== ========== ==========
 ports                                        direction   max        min
@@ -157,9 +157,14 @@ scan_en, scan_in                             input       400        0
 scan_out                                     output      360        0
 ============================================ =========== ========== ==========
 
-An input budget is the latest arrival that the block accepts, and an output
-budget the latest time by which the block has driven the port. ``cpl_data[16]``
-is tied low in the netlist, so its model has no arc.
+An input budget is the latest arrival after the mean clock arrival that the
+block accepts. An output budget is the time left to the logic outside the
+block before the capturing edge (the SDC's output delay), so with the 27 ps of
+setup uncertainty the block drives its outputs by 893 - 27 - 360 = 506 ps
+after the mean clock arrival. The minimum of 0 is the earliest change of an
+input, and the hold time that an output leaves outside. In mode ``shift``
+(5 ns) every port has 2,000 ps maximum and 0 minimum. ``cpl_data[16]`` is tied
+low in the netlist, so its model has no arc.
 
 Scan
 ====

@@ -7,7 +7,7 @@ frame (ingest), an AXI4-Stream source for the corrected tiles (egress), a
 valid/ready completion word and the scan ports. Every data input and every
 output is registered at the boundary. The ready inputs drive the enables of a
 two-entry output buffer directly, so a one-cycle drop of ready loses no beat
-and a steady ready moves one beat per cycle.
+(see Egress stream).
 
 Ports
 =====
@@ -47,6 +47,7 @@ s_axis_tuser beat            tdata fields
 1            header          7:0 tag (other bits ignored)
 2            configuration   3:0 pass limit, 8 Chase enable, 27:16 threshold of
                              class 0, 43:32 class 1, 59:48 class 2, 75:64 class 3
+                             (other bits ignored)
 3            reserved        none (the beat is discarded)
 ============ =============== ====================================================
 
@@ -61,8 +62,11 @@ enabled and every threshold is 0 (flag never set). A pass limit of 0 is read
 as 1.
 
 s_axis_tready is 1 while the block waits for a header or is loading a frame,
-and 0 in reset and from the last tile of a frame until that frame's egress and
-completion have both finished.
+and 0 in reset and from the last tile of a frame until that frame's last
+egress beat and completion word have both been transferred. It is 1 again at
+the third edge after the later of those transfers. After an aborted frame it
+is 0 from the aborting beat until that frame's completion word has been
+transferred.
 
 Malformed streams
 -----------------
@@ -84,14 +88,16 @@ tile 511 without tlast             the frame is decoded normally and its complet
 ================================== =================================================
 
 An aborted frame is not decoded and sends no egress beat. Its completion word
-carries the frame's tag, passes used 0, success 0, the aborted bit 1 and a
-corrected count of 0.
+is offered two cycles after the aborting beat and carries the frame's tag,
+passes used 0, success 0, the aborted bit 1 and a corrected count of 0.
 
 Egress stream
 =============
 
 A decoded frame sends 512 beats in ingest order, each the hard plane of one
 tile in the tile bit order (bit 8*row+col). m_axis_tlast is 1 on beat 511.
+The block moves a beat at every edge at which m_axis_tready is 1, from tile 0
+to tile 511, with no lost cycle after a drop.
 
 Completion
 ==========
@@ -120,24 +126,26 @@ Frame time
 
 The frame time is counted from the transfer of the frame's first ingest beat
 (configuration or header) to the later of the transfers of its last egress
-beat and its completion word, with both ready inputs held at 1. A frame that
-converges in four passes takes at most 2,900 cycles with two engines and at
-most 3,950 with one, the count that the trial synthesis chose (requirements,
-Throughput and Size). The signoff goal ``bench_four_pass_cycles`` holds the
-block to 3,950.
+beat and its completion word, both transfers' cycles included, with both
+ready inputs held at 1. A frame that converges in four passes takes at most
+2,900 cycles with two engines and at most 3,950 with one, the count that the
+trial synthesis chose (requirements, Throughput and Size). The signoff goal
+``bench_four_pass_cycles`` holds the block to 3,950.
 
 Reset
 =====
 
-rst_n is sampled on the rising edge. The internal reset follows it two cycles
-late and clears every register of the block except the SRAM contents. rst_n
-must be held low for at least 4 rising edges.
+rst_n is sampled on the rising edge. When it is first sampled low at edge k,
+the internal reset acts at edge k+2 and clears every register of the block
+except the SRAM contents. rst_n must be held low for at least 4 rising edges.
 
-- s_axis_tready, m_axis_tvalid and cpl_valid are 0 from the second rising edge
-  after rst_n is first sampled low until after rst_n is sampled high again.
-- A frame in flight is lost: no further egress beat and no completion word
-  are sent for it. Beats that transfer in the two cycles before the internal
-  reset takes effect belong to the lost frame.
+- s_axis_tready, m_axis_tvalid and cpl_valid read 0 from edge k+3 until
+  after rst_n is sampled high again. Each port can transfer at edges k, k+1
+  and k+2, the last of them while the logic behind it is already in reset.
+- A frame in flight is lost. Ingest beats that transfer at edges k to k+2 are
+  dropped, including a following frame's header or configuration beat, and an
+  egress beat or the completion word can still move at those edges. No later
+  egress beat or completion word is sent for the frame.
 - s_axis_tready rises within 4 cycles after rst_n is first sampled high, and
   the first beat offered then is accepted.
 - The configuration returns to its reset values.

@@ -72,22 +72,23 @@ are not committed.
 Release 2.1 (stall stop)
 ========================
 
-Run: ``signoff run signoff/gpc.toml -j 4 --only design,bench,coverage,mutants``
-in a clone of commit 7737cf8 with eco/stall.patch as committed beside this
-section applied, which is the variant's tree (the clone's signoff/gpc.toml
-reads its patched design file). All four pass (mutants 373 s; all 27 of 30
-caught, control 16 of 20), with seven survivors. Five are release 2.0's, renumbered by the patch's new lines: 6,
-12, 14, 96 (release 2.0's 95) and 108 (release 2.0's 105), with the reasons
-above. Two are in the stall stop's own logic:
+Run: ``signoff run signoff/gpc.toml -j 5 --only design,bench,coverage,mutants``
+in a clone of the commit that mends the ports' reset and aborted frames, with
+eco/stall.patch as committed there applied, which is the variant's tree (the
+clone's signoff/gpc.toml reads its patched design file). All four pass
+(mutants 310 s; all 27 of 30 caught, control 16 of 20), with seven survivors.
+Five are release 2.0's, renumbered by the patch's new lines: 6, 12, 14, 97
+(release 2.0's 95) and 108 (release 2.0's 105), with the reasons above. Two
+are in the stall stop's own logic:
 
 ======== ============================================== ===================================================
 survivor mutation                                       why no port behaviour changes
 ======== ============================================== ===================================================
-95       gpc_scheduler line 236, repeat_check_q reset   One repeat test in the cycle after reset. With
+96       gpc_scheduler line 236, repeat_check_q reset   One repeat test in the cycle after reset. With
          to 1                                           success, changed and every count at 0 it sets
                                                         stop_q and stalled_q, but both are cleared when the
                                                         first frame loads, before any frame can end.
-97       gpc_scheduler line 256, result_valid stuck at  The engine's tag and flip registers load in every
+98       gpc_scheduler line 256, result_valid stuck at  The engine's tag and flip registers load in every
          1 in the late-flip term of a block-8 result    cycle, so a result without valid is the decode of a
                                                         group fed without valid, and its tag bits 7 and 6
                                                         are that group's slot bits 4 and 3. From slot 40 on
