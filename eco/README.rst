@@ -57,7 +57,10 @@ flow/eco/route.tcl,          routes the patch nets in a scratch copy in which
 splice.py                    every other net is held as special wiring, and
                              copies the new wiring back; a session that leaves
                              markers releases the held nets in them (from the
-                             second session on, those beside them too)
+                             second session on, those beside them too) and
+                             keeps its own wiring away from them, so the next
+                             session routes only the released nets and the
+                             patch nets that a marker names or touches
 flow/eco/corners.py          checks the patch and released nets' wiring
                              with the router's checker in boxes and mends the
                              corner spacing pairs against held line ends that

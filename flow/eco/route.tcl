@@ -48,7 +48,27 @@ foreach name $released {
   lappend to_route $net
 }
 puts "Released by earlier sessions: [llength $released] nets"
-puts "Patch nets: [llength $names] listed, [llength $to_route] to route"
+
+# Wiring that earlier sessions routed away from their markers is kept: it is held below like any other net's, and
+# the splice takes it from the session that routed it
+set kept {}
+if {[file exists $::env(ECO_KEPT_WIRING)]} {
+  set file [open $::env(ECO_KEPT_WIRING)]
+  # One box a line: net, session, layer and corners, split on spaces since net names can hold backslashes
+  foreach line [split [string trim [read $file]] "\n"] {
+    lassign [split $line " "] name session layer x1 y1 x2 y2
+    if {![dict exists $patch $name]} {
+      error "kept net $name is neither a patch net nor released"
+    }
+    dict lappend kept $name [list $session $layer $x1 $y1 $x2 $y2]
+  }
+  close $file
+}
+set to_route [lmap net $to_route {
+  if {[dict exists $kept [$net getName]]} continue
+  set net
+}]
+puts "Patch nets: [llength $names] listed, [dict size $kept] kept from earlier sessions, [llength $to_route] to route"
 
 # Global route of the patch nets
 # The global router counts the other nets' routed wires against its capacity but not special wiring, so it runs
@@ -90,6 +110,19 @@ foreach net [$block getNets] {
 }
 puts "Held as special wiring: $held nets, $shapes shapes"
 
+set tech [ord::get_db_tech]
+dict for {name boxes} $kept {
+  set net [$block findNet $name]
+  set special [odb::dbSWire_create $net ROUTED]
+  foreach box $boxes {
+    lassign $box - layer x1 y1 x2 y2
+    odb::dbSBox_create $special [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+  }
+  $net setSpecial
+  $net clearGuides
+}
+puts "Kept patch wiring held: [dict size $kept] nets"
+
 # Pin access from scratch
 # Release 2.0's access points cover its own cells only, and the router's write-back of access points then crashed on
 # the new cells (SIGSEGV in dbITerm::setAccessPoint). Every cell's access is dropped, so the router computes it anew.
@@ -127,80 +160,143 @@ detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log
 set violations [detailed_route_num_drvs]
 puts "Router violations: $violations"
 
+# The held nets and the kept wiring are special here, so the antenna check sees this session's routed nets alone
+set antenna_nets [check_antennas -report_file $reports/antennas.txt]
+
 # Held nets in the way
 # A marker that the router cannot clear is a patch pin boxed in by a held net's wires. Such a net is released, as
 # the flow's own ECO stage does after DRT-1231: the session adds it to the list and stops, and the next session
-# routes it with the patch from the start.
+# routes it with the patch. The patch nets that a marker names or touches are routed again there too, and the rest
+# of this session's wiring is kept, so the next session routes only around the markers.
 if {$violations} {
+  save_stage $::env(ECO_SESSION_DATABASE)
   set file [open $reports/route_drc.rpt]
   set report [read $file]
   close $file
   set found {}
+  set redo {}
   foreach {- sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $report] {
     foreach source [split [string trim $sources] " "] {
       if {![regexp {^net:(.+)$} $source -> name] || $name in {VDD VSS}} continue
       set net [$block findNet $name]
-      if {$net eq "NULL" || ![$net isSpecial] || [dict exists $patch $name] || $name in $found} continue
+      if {$net eq "NULL"} continue
+      if {[dict exists $patch $name]} {
+        dict set redo $name 1
+        continue
+      }
+      if {![$net isSpecial] || $name in $found} continue
       lappend found $name
     }
   }
 
-  # From the second session on, the held nets beside each marker go too. Markers left after a release sat in the
-  # few spots where the router needs room, and there the next session met the next held net, one a session.
-  if {[llength $released]} {
-    set units [$block getDbUnitsPerMicron]
-    set margin [expr {round(0.1 * $units)}]
-    set step [expr {2 * $units}]
-    set buckets {}
-    foreach {- x1 y1 x2 y2 layer} [regexp -all -inline \
-        {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\) on Layer (\S+)} $report] {
-      set box [list $layer {*}[lmap value [list $x1 $y1] {expr {round($value * $units) - $margin}}] \
-        {*}[lmap value [list $x2 $y2] {expr {round($value * $units) + $margin}}]]
-      if {[lindex $box 3] - [lindex $box 1] > $step || [lindex $box 4] - [lindex $box 2] > $step} {
-        error "marker box $box is wider than the search step"
-      }
-      dict lappend buckets [expr {[lindex $box 1] / $step}],[expr {[lindex $box 2] / $step}] $box
-    }
-    if {![dict size $buckets]} {
-      error "no marker box read from $reports/route_drc.rpt"
-    }
-    set beside 0
-    foreach net [$block getNets] {
-      set name [$net getName]
-      if {![$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $patch $name] || $name in $found} {
-        continue
-      }
-      set hit 0
-      foreach swire [$net getSWires] {
-        foreach shape [$swire getWires] {
-          if {[$shape isVia]} continue
-          set layer [[$shape getTechLayer] getName]
-          set x1 [$shape xMin]
-          set y1 [$shape yMin]
-          set x2 [$shape xMax]
-          set y2 [$shape yMax]
-          for {set i [expr {($x1 - $step) / $step}]} {$i <= $x2 / $step && !$hit} {incr i} {
-            for {set j [expr {($y1 - $step) / $step}]} {$j <= $y2 / $step && !$hit} {incr j} {
-              if {![dict exists $buckets $i,$j]} continue
-              foreach box [dict get $buckets $i,$j] {
-                lassign $box box_layer bx1 by1 bx2 by2
-                if {$box_layer eq $layer && $x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
-                  set hit 1
-                }
-              }
-            }
-          }
-          if {$hit} break
-        }
-        if {$hit} break
-      }
-      if {$hit} {
-        lappend found $name
-        incr beside
+  # Nets that break the antenna rules are routed again too
+  if {$antenna_nets} {
+    foreach net $to_route {
+      if {[$net getWire] ne "NULL" && [check_antennas -net [$net getName]]} {
+        dict set redo [$net getName] 1
       }
     }
-    puts "Held nets beside the markers: $beside"
+    puts "Patch nets routed again for the antenna rules: $antenna_nets"
   }
+
+  # Marker boxes widened by 0.1 um, in buckets of 2 um
+  set units [$block getDbUnitsPerMicron]
+  set margin [expr {round(0.1 * $units)}]
+  set step [expr {2 * $units}]
+  set buckets {}
+  foreach {- x1 y1 x2 y2 layer} [regexp -all -inline \
+      {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\) on Layer (\S+)} $report] {
+    set box [list $layer {*}[lmap value [list $x1 $y1] {expr {round($value * $units) - $margin}}] \
+      {*}[lmap value [list $x2 $y2] {expr {round($value * $units) + $margin}}]]
+    if {[lindex $box 3] - [lindex $box 1] > $step || [lindex $box 4] - [lindex $box 2] > $step} {
+      error "marker box $box is wider than the search step"
+    }
+    dict lappend buckets [expr {[lindex $box 1] / $step}],[expr {[lindex $box 2] / $step}] $box
+  }
+  if {![dict size $buckets]} {
+    error "no marker box read from $reports/route_drc.rpt"
+  }
+  proc near_marker {layer x1 y1 x2 y2} {
+    upvar buckets buckets step step
+    for {set i [expr {($x1 - $step) / $step}]} {$i <= $x2 / $step} {incr i} {
+      for {set j [expr {($y1 - $step) / $step}]} {$j <= $y2 / $step} {incr j} {
+        if {![dict exists $buckets $i,$j]} continue
+        foreach box [dict get $buckets $i,$j] {
+          lassign $box box_layer bx1 by1 bx2 by2
+          if {$box_layer eq $layer && $x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
+            return 1
+          }
+        }
+      }
+    }
+    return 0
+  }
+
+  # Held nets beside a marker go from the second session on: markers left after a release sat in the few spots
+  # where the router needs room, and there the next session met the next held net, one a session. Patch wiring
+  # beside a marker is routed again from the first session on.
+  set beside 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND CLOCK} || $name in $found || [dict exists $redo $name]} continue
+    set is_patch [dict exists $patch $name]
+    if {!$is_patch && (![$net isSpecial] || ![llength $released])} continue
+    set boxes {}
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} {
+          lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    if {[$net getWire] ne "NULL"} {
+      foreach shape [wire_shapes [$net getWire]] {
+        if {[lindex $shape 0] eq "segment"} {
+          lappend boxes [list [[lindex $shape 1] getName] {*}[lrange $shape 2 end]]
+        }
+      }
+    }
+    foreach box $boxes {
+      if {[near_marker {*}$box]} {
+        if {$is_patch} {
+          dict set redo $name 1
+        } else {
+          lappend found $name
+          incr beside
+        }
+        break
+      }
+    }
+  }
+  puts "Held nets beside the markers: $beside"
+
+  # Kept wiring: the earlier sessions' away from the markers, and this session's routed nets that no marker reaches
+  set session $::env(ECO_SESSION)
+  set file [open $::env(ECO_KEPT_WIRING) w]
+  set kept_nets 0
+  dict for {name boxes} $kept {
+    if {[dict exists $redo $name]} continue
+    foreach box $boxes {
+      puts $file [join [list $name {*}$box] " "]
+    }
+    incr kept_nets
+  }
+  foreach net $to_route {
+    set name [$net getName]
+    if {[dict exists $redo $name] || [$net getWire] eq "NULL"} continue
+    foreach shape [wire_shapes [$net getWire]] {
+      if {[lindex $shape 0] eq "segment"} {
+        puts $file [join [list $name $session [[lindex $shape 1] getName] {*}[lrange $shape 2 end]] " "]
+      } else {
+        foreach box [via_boxes {*}[lrange $shape 1 end]] {
+          puts $file [join [list $name $session [[lindex $box 0] getName] {*}[lrange $box 1 end]] " "]
+        }
+      }
+    }
+    incr kept_nets
+  }
+  close $file
+  puts "Patch nets kept: $kept_nets, routed again: [dict size $redo]"
 
   set file [open $::env(ECO_RELEASED_NETS) w]
   foreach name [concat $released $found] {
@@ -208,7 +304,7 @@ if {$violations} {
   }
   close $file
   error "the patch nets' route leaves $violations violations, see $reports/route_drc.rpt;\
-    [llength $found] held nets released for the next session"
+    [dict size $redo] patch nets to route again and [llength $found] held nets released for the next session"
 }
 set file [open $::env(ECO_RELEASED_NETS) w]
 foreach name $released {
@@ -217,11 +313,10 @@ foreach name $released {
 close $file
 puts "Held nets released: [llength $released]"
 
-# The held nets are special here, so the antenna check sees the patch nets alone
-set antenna_nets [check_antennas -report_file $reports/antennas.txt]
 if {$antenna_nets} {
   error "$antenna_nets patch nets break the antenna rules, see $reports/antennas.txt"
 }
+
 set unrouted [lmap net $to_route {if {[$net getWire] ne "NULL"} continue; $net getName}]
 if {[llength $unrouted]} {
   error "[llength $unrouted] patch nets have no wires, among them [lrange $unrouted 0 4]"

@@ -101,13 +101,25 @@ def copy_wire(source, target, block):
     encoder.end()
 
 
-def main():
-    _, patched = open_block(os.environ["ECO_PATCHED_DATABASE"])
-    _, routed = open_block(os.environ["ECO_ROUTED_DATABASE"])
-    names = read_names(os.environ["ECO_PATCH_NETS"])
-    released = read_names(os.environ["ECO_RELEASED_NETS"], may_be_empty=True)
-    names += released
+def kept_sessions(path):
+    """Patch nets kept from an earlier route session, with that session's number."""
+    sessions = {}
+    if not os.path.isfile(path):
+        return sessions
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 7 or not fields[1].isdigit():
+                raise EcoError(f"{path}: unreadable line {line.strip()!r}")
+            if sessions.setdefault(fields[0], int(fields[1])) != int(fields[1]):
+                raise EcoError(f"{path}: net {fields[0]} is kept from two sessions")
+    return sessions
 
+
+def splice(names, routed, patched, released):
+    """Copy the wiring of the named nets from a route's block; the number copied."""
     spliced = 0
     for name in names:
         target = patched.findNet(name)
@@ -133,6 +145,30 @@ def main():
         if wire_shapes(target.getWire()) != wire_shapes(source.getWire()):
             raise EcoError(f"patch net {name} differs from its route once spliced")
         spliced += 1
+    return spliced
+
+
+def main():
+    _, patched = open_block(os.environ["ECO_PATCHED_DATABASE"])
+    names = read_names(os.environ["ECO_PATCH_NETS"])
+    released = read_names(os.environ["ECO_RELEASED_NETS"], may_be_empty=True)
+    names += released
+    kept = kept_sessions(os.environ["ECO_KEPT_WIRING"])
+    unknown = sorted(set(kept) - set(names))
+    if unknown:
+        raise EcoError(f"kept nets that are neither patch nets nor released: {unknown[:5]}")
+
+    # The last session's own nets, then each earlier session's kept nets from that session's database
+    database, routed = open_block(os.environ["ECO_ROUTED_DATABASE"])
+    spliced = splice([name for name in names if name not in kept], routed, patched, released)
+    odb.dbDatabase.destroy(database)
+    for session in sorted(set(kept.values())):
+        path = f"{os.environ['ECO_SESSION_PREFIX']}{session}.odb"
+        database, routed = open_block(path)
+        count = splice([name for name in names if kept.get(name) == session], routed, patched, released)
+        odb.dbDatabase.destroy(database)
+        print(f"Session {session}: {count} kept nets from {path}")
+        spliced += count
 
     # Every net of two pins or more is routed, and every cell placed
     for net in patched.getNets():

@@ -57,6 +57,8 @@ PATCHED_DATABASE := $(ECO_FOLDER)/$(BLOCK)_patched.odb
 PATCH_NETS := $(ECO_FOLDER)/patch_nets.txt
 RELEASED_NETS := $(ECO_FOLDER)/released_nets.txt
 SCRATCH_DATABASE := $(ECO_FOLDER)/$(BLOCK)_scratch_routed.odb
+KEPT_WIRING := $(ECO_FOLDER)/kept_wiring.txt
+SESSION_PREFIX := $(ECO_FOLDER)/route_session_
 SPLICED_DATABASE := $(ECO_FOLDER)/$(BLOCK)_spliced.odb
 CORNERED_DATABASE := $(ECO_FOLDER)/$(BLOCK)_corners.odb
 CORNERED_SPEF := $(ECO_FOLDER)/$(BLOCK)_corners.spef
@@ -102,19 +104,21 @@ $(PATCHED_DATABASE): $(ECO_FOLDER)/apply_inputs.sha256
 $(PATCH_NETS) $(TREE_SCAN_CHAIN_FILE): $(PATCHED_DATABASE)
 
 # Patch nets routed in a scratch copy and spliced into the patched database
-# A route session that leaves markers names the held nets in their way and stops; the next one, five in all at
-# most, routes those nets with the patch.
+# A route session that leaves markers names the held nets in their way, keeps its wiring away from the markers
+# and stops; the next one, five in all at most, routes those nets and the patch nets at the markers.
 $(SPLICED_DATABASE): $(ECO_FOLDER)/route_inputs.sha256
-	rm -f $(RELEASED_NETS) $(ECO_FOLDER)/route_*.log
+	rm -f $(RELEASED_NETS) $(KEPT_WIRING) $(SESSION_PREFIX)*.odb $(ECO_FOLDER)/route_*.log
 	for session in 1 2 3 4 5; do \
 	  ECO_PATCHED_DATABASE=$(PATCHED_DATABASE) ECO_PATCH_NETS=$(PATCH_NETS) ECO_ROUTED_DATABASE=$(SCRATCH_DATABASE) \
-	    ECO_RELEASED_NETS=$(RELEASED_NETS) STAGE_REPORTS=$(ECO_FOLDER)/route_reports \
+	    ECO_RELEASED_NETS=$(RELEASED_NETS) ECO_KEPT_WIRING=$(KEPT_WIRING) ECO_SESSION=$$session \
+	    ECO_SESSION_DATABASE=$(SESSION_PREFIX)$$session.odb STAGE_REPORTS=$(ECO_FOLDER)/route_reports \
 	    $(call TIMED_AS,eco_route) openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/eco/route.tcl \
 	    > $(ECO_FOLDER)/route_$$session.log && { cp $(ECO_FOLDER)/route_$$session.log $(ECO_FOLDER)/route.log; break; }; \
 	  grep -q 'held nets released for the next session' $(ECO_FOLDER)/route_$$session.log && [ $$session -lt 5 ] || exit 1; \
 	done
 	ECO_PATCHED_DATABASE=$(PATCHED_DATABASE) ECO_ROUTED_DATABASE=$(SCRATCH_DATABASE) ECO_PATCH_NETS=$(PATCH_NETS) \
-	  ECO_RELEASED_NETS=$(RELEASED_NETS) ECO_DATABASE=$@ $(call TIMED_AS,eco_splice) openroad -python -no_splash -exit flow/eco/splice.py \
+	  ECO_RELEASED_NETS=$(RELEASED_NETS) ECO_KEPT_WIRING=$(KEPT_WIRING) ECO_SESSION_PREFIX=$(SESSION_PREFIX) ECO_DATABASE=$@ \
+	  $(call TIMED_AS,eco_splice) openroad -python -no_splash -exit flow/eco/splice.py \
 	  > $(ECO_FOLDER)/splice.log
 
 # Corner spacing against held wiring mended on the patch's own wires, threshold swaps from an extraction of the
