@@ -94,6 +94,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   set seen {}
   foreach end $ends {
     foreach pin [[$end path] pins] {
+      if {[$pin is_top_level_port]} continue
       set cell [get_cells -of_objects $pin]
       if {$cell eq ""} continue
       set inst [sta::sta_to_db_inst $cell]
