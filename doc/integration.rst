@@ -255,6 +255,16 @@ top-level team:
   read release 2.1's views and not reuse release 2.0's.
 - The scan chains are 1,281 flip-flops long, one of them 1,282, still
   non-inverting; their order is in build/gpc_stall/eco/scan_chains.txt.
+- Reset at the ports (interface document, Reset): when rst_n is first
+  sampled low at edge k, s_axis_tready, m_axis_tvalid and cpl_valid are
+  cleared at edge k+1, so edge k+1 is the last at which any port can
+  transfer. Release 2.0 clears them at edge k+2, together with the units
+  behind them, so a beat can still transfer there into a unit in reset.
+- A header or configuration beat that aborts a frame is the next frame's
+  first beat (interface document, Malformed streams), and s_axis_tready is 0
+  from that beat until the aborted frame's completion word has been
+  transferred. Release 2.0 discards the aborting beat, and then drops the
+  next frame's tiles as tiles before a header.
 
 Release 2.0 has no spare cells: every free site holds fill. A metal-only
 ECO, which rewires spare cells without touching the base layers, is

@@ -51,8 +51,11 @@ flow/eco/apply.tcl           adds the patch to release 2.0's database with
                              into the scan chains (on leaf clock nets with
                              40 ps of slack or more), puts a buffer in front
                              of the new loads of release 2.0 nets that they
-                             overload, and repairs the patch's own nets on
-                             pessimistic wires
+                             overload and of every input port's net, and
+                             repairs the patch's own nets on pessimistic
+                             wires; a new cell starts at the centre of the
+                             placed cells it connects to, and a port's pin
+                             counts only for a cell that sees no placed cell
 flow/eco/route.tcl,          routes the patch nets in a scratch copy in which
 splice.py                    every other net is held as special wiring, and
                              copies the new wiring back; a session that leaves
@@ -65,8 +68,9 @@ flow/eco/corners.py          checks the patch and released nets' wiring
                              with the router's checker in boxes and mends the
                              corner spacing pairs against held line ends that
                              the router does not see, by extending the patch
-                             wire's end; it stops on a marker that it cannot
-                             clear
+                             wire's end; the markers that it cannot clear
+                             are listed (build/gpc_stall/eco/corner_reports)
+                             for the sign-off routing and DRC checks
 flow/eco/timing.tcl          swaps cells on paths under 5 ps of setup slack,
                              and drivers of pins over 310 ps of slew, to a
                              faster threshold flavour of the same footprint,

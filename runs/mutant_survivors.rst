@@ -72,23 +72,23 @@ are not committed.
 Release 2.1 (stall stop)
 ========================
 
-Run: ``signoff run signoff/gpc.toml -j 5 --only design,bench,coverage,mutants``
-in a clone of the commit that mends the ports' reset and aborted frames, with
-eco/stall.patch as committed there applied, which is the variant's tree (the
-clone's signoff/gpc.toml reads its patched design file). All four pass
-(mutants 310 s; all 27 of 30 caught, control 16 of 20), with seven survivors.
-Five are release 2.0's, renumbered by the patch's new lines: 6, 12, 14, 97
-(release 2.0's 95) and 108 (release 2.0's 105), with the reasons above. Two
-are in the stall stop's own logic:
+Run: ``signoff run signoff/gpc_stall.toml -j 4 --only
+design,size,structure,crossings,bench,coverage,mutants`` on the variant's
+tree (build/gpc_stall/src, made by ``make stall-source`` from eco/stall.patch
+of the commit that puts kit buffers on the ingest's tile-count compare and
+increment). All pass (mutants 360 s; all 27 of 30 caught, control 15 of 20),
+with eight survivors. Five are release 2.0's, renumbered by the patch's new
+lines: 6, 12, 14, 96 (release 2.0's 95) and 107 (release 2.0's 105), with
+the reasons above. Three are in the stall stop's own logic:
 
 ======== ============================================== ===================================================
 survivor mutation                                       why no port behaviour changes
 ======== ============================================== ===================================================
-96       gpc_scheduler line 236, repeat_check_q reset   One repeat test in the cycle after reset. With
+95       gpc_scheduler line 236, repeat_check_q reset   One repeat test in the cycle after reset. With
          to 1                                           success, changed and every count at 0 it sets
                                                         stop_q and stalled_q, but both are cleared when the
                                                         first frame loads, before any frame can end.
-98       gpc_scheduler line 256, result_valid stuck at  The engine's tag and flip registers load in every
+97       gpc_scheduler line 256, result_valid stuck at  The engine's tag and flip registers load in every
          1 in the late-flip term of a block-8 result    cycle, so a result without valid is the decode of a
                                                         group fed without valid, and its tag bits 7 and 6
                                                         are that group's slot bits 4 and 3. From slot 40 on
@@ -103,13 +103,15 @@ survivor mutation                                       why no port behaviour ch
                                                         fails when the drain groups are tagged as block 8,
                                                         and with that break the mutant fails the cases
                                                         search and stall.
+109      gpc_scheduler line 217, success_q set to 1 at  Every pass check writes success_q before anything
+         reset and at each frame load                   reads it, so the value that reset and a frame load
+                                                        leave in it is never read.
 ======== ============================================== ===================================================
 
-The earlier form of the patch, with the late-flip term in one always_comb
-loop, had survivor 109 (success_q set to 1 at reset and frame load, which
-every pass check writes before anything reads it) in place of 97; in this
-run that mutant is not among the survivors. A lock-step bench ran mutants 95
-and 109 against the unmutated block before the plane compare was registered
-and found no port difference; it was not run again, and it is a scratch file
-that is not committed. A test on either difference would assert the RTL's
-internal state, not the specification.
+The same run before the kit buffers (commit 4846a6f's patch) had seven
+survivors, the same but 109, and caught 16 of 20 control mutants. Survivor
+109 was also among an earlier form's survivors. A lock-step bench ran
+mutants 95 and 109 against the unmutated block before the plane compare was
+registered and found no port difference; it was not run again, and it is a
+scratch file that is not committed. A test on either difference would assert
+the RTL's internal state, not the specification.
