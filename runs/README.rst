@@ -183,3 +183,23 @@ not traced).
      - 0 router markers after four sessions; 4,506 nets rerouted, none outside the patch list and the 50 released nets; signoff lvs passes; corner spacing 168 M2, 355 M3, 1 M4, 1 M5
      - 2,549 cells added (7 renamed), 96 removed
      - :doc:`eco_stall`
+   * - ECO 1, sixth build
+     - patch 4846a6f (port mends), scripts 6650279, 14ed25d and d82dda6, by make to the corner repair, then by hand
+     - release 2.0 rebuilt on this machine (final database byte for byte the same, release run PASS); route keeps each session's wiring; corner repair stopped on 4 markers; whole signoff run (FAIL: routing, drc, slack, electrical; open: equiv)
+     - -219.8 (signoff, extracted; s_axis_tvalid to the ingest's mode register)
+     - -440.5
+     - +2.1 (FF, signoff, extracted)
+     - 0
+     - 0 router markers after five sessions (66 minutes); 4,991 nets rerouted, none outside; corner spacing 1 M3; port_buffers fails on cpl_ready and m_axis_tready
+     - 2,873 cells added (7 renamed), 161 removed
+     - :doc:`eco_stall`
+   * - ECO 1, seventh build
+     - patch and scripts 41ea8f3, by make
+     - kit buffers on the ingest's count compare and increment; port-side cells and isolation buffers at their logic, every input port's net isolated; corner repair lists what it cannot clear; whole signoff run (FAIL: routing; open: equiv)
+     - +5.1 (signoff, extracted)
+     - 0
+     - +3.0 (FF, signoff, extracted)
+     - 0
+     - 0 router markers after three sessions (57 minutes); 5,099 nets rerouted, none outside the patch list and the 55 released nets; signoff lvs and drc pass; corner spacing 1 M2, 2 M3
+     - 2,851 cells added (7 renamed), 192 removed
+     - :doc:`eco_stall`

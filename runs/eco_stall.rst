@@ -9,12 +9,14 @@ flow/make/stall.mk turns the difference into a scripted stage on release
 2.0's final database (build/gpc/final/gpc_final.odb, SHA-256 352df2749026304c,
 rebuilt by ``make signoff-build`` from commit 7737cf8 on this machine).
 
-The stage has been built five times on that database. This record is of the
-fifth build, made by
-``make VARIANT=stall BUILD=build/gpc_stall build/gpc_stall/eco/gpc_eco.odb``
-with 8 threads from the patch of commit 573a92e and the scripts of the commit
-that carries this record, with no step run by hand. The earlier builds, and
-what each of them found once routed and extracted, are under Earlier builds.
+The stage has been built seven times on that database. This record is of the
+seventh build, made by
+``make VARIANT=stall BUILD=build/gpc_stall NUM_CORES=8 build/gpc_stall/eco/gpc_eco.odb``
+after ``make stall-source``, from the patch and scripts of commit 41ea8f3,
+with no step run by hand. The earlier builds, and what each of them found
+once routed and extracted, are under Earlier builds. Release 2.0's final
+database was rebuilt on this machine for the sixth build and came out byte
+for byte as before (Earlier builds, Sixth build).
 
 The patch
 =========
@@ -32,23 +34,32 @@ compared with their originals.
 figure                                         count
 ============================================== =========
 endpoints in both netlists                     25,560
-same cone in both (no proof needed)            22,317
-differ in simulation                           20
+same cone in both (no proof needed)            22,766
+differ in simulation                           47
 refuted by ABC after simulation passed them    1 (stop_q)
+not decided by ABC in 60 s, patched            2
 registers only in the variant                  32
 registers only in release 2.0 (removed)        1
 registers renamed as the variant names them    7
-cells copied (synthesis buffers left out: 122) 2,381
-nets copied                                    2,413
+cells copied (synthesis buffers left out: 163) 2,640
+nets copied                                    2,672
 ============================================== =========
 
-The 21 changed endpoints are the completion port's bit 16, stop_q, 17 of the
-scheduler's decode address registers, its decode access register and bank 5's
-address register 1. The 32 new registers are the stall stop's own (stalled,
-changed, repeat check, the two compare strobes), two feed group bits, bit 16 of
-the completion word, the 16 tag bits 6 and 7 of the engine's result pipeline,
-which release 2.0's synthesis removed as unread, and the eight registered lane
-compares.
+The 50 changed endpoints are the stall stop's 21 (the completion port's bit
+16, stop_q, 17 of the scheduler's decode address registers, its decode
+access register and bank 5's address register 1), the port mends' 27
+(s_axis_tready, the ingest's mode, count and tag registers, the
+configuration registers, whose enables now follow a header or configuration
+beat in any state, and the egress's valid registers), and two of the
+engine's syndrome registers (syndrome_1_q[1] and [2]), whose cones ABC did
+not decide within its 60 s: their cones are copied although they compute
+the same function, and the old cones are removed (31 more release 2.0
+cells removed than in the sixth build, which decided them; the outcome
+depends on the machine's load). The 32 new registers are the stall stop's
+own (stalled, changed, repeat check, the two compare strobes), two feed
+group bits, bit 16 of the completion word, the 16 tag bits 6 and 7 of the
+engine's result pipeline, which release 2.0's synthesis removed as unread,
+and the eight registered lane compares.
 
 Two registers' names needed the patch's care. Synthesis merged
 decode_address_q[31] with another address register in the variant (lanes 1
@@ -68,7 +79,7 @@ database, with decode_address_q[31] removed and the seven renamed by hand,
 gave ``rtl`` nothing to fail and left equiv with the 16 undecided syndrome
 registers alone (``signoff run --only equiv,rtl`` and ``--only equiv``).
 
-Four findings on the way changed the patch's RTL or method:
+Five findings on the way changed the patch's RTL or method:
 
 - A first patch reused release 2.0's nets inside the cones wherever
   simulation and ABC found an equal net (2,707 cells against 3,062). Placed
@@ -95,36 +106,52 @@ Four findings on the way changed the patch's RTL or method:
   four (specification, Reset). The reset simulation shows it (outputs known
   after a 4-edge reset), and the patch fell to 2,381 cells.
 
+- The port mends gave the ingest a fourth state, and the variant's
+  synthesis put s_axis_tvalid at the head of the tile count's compare: ABC
+  takes every input to arrive at the clock edge, so it saw slack on that
+  path and mapped it as a chain of OR gates. With the placement of the
+  sixth build that was -219.8 ps at SS (Earlier builds). rtl/gpc_ingest.sv
+  now puts a kit buffer (BUFx2_ASAP7_75t_R) on the compare count_q == 511
+  and on each bit of count_q + 1, which ABC cannot map through, so the port
+  inputs meet only the few gates of the state, ready and count-enable
+  decisions (four cells from the port's buffer to s_axis_tready's register
+  in this build). A yosys run of equiv_make, equiv_simple and equiv_induct
+  proved the ingest with the buffers equal to the ingest without them, and
+  failed on a copy whose compare was changed to 510.
+
 The variant's bench (15 of 15, ``stall_frame_cycles`` 2,099), coverage and
 mutants pass on the current patch, with the survivors of
-:doc:`mutant_survivors`.
+:doc:`mutant_survivors`, and so does the four-state reset simulation.
 
 Placement, scan and repair
 ==========================
 
 flow/eco/apply.tcl adds the patch to the database with every release 2.0 cell
 locked. Each new cell starts at the centre of the placed pins it connects to
-and is legalized into free sites; fill gives way where a new cell goes. A new
+and is legalized into free sites; fill gives way where a new cell goes. A
+port's pin counts only for a cell that sees no placed cell once every other
+cell has been placed, so the cells behind an input port stand beside the
+registers they feed, as release 2.0's do, and not at the die's edge. A new
 cell may not sit where release 2.0's wiring, which stays as it is, would
 short or block it: another net's M1 or V1 over the cell, no free M2 landing
 on one of its pins, or another net's M2 within the layer's spacing of the
 cell's own M2 (the SDFH flip-flops have M2 pins and obstructions). Such a
-cell gets a placement blockage there and is legalized again; the fifth build
-took 15 rounds.
+cell gets a placement blockage there and is legalized again; the seventh
+build took 12 rounds.
 
 ============================================== =========
 figure                                         count
 ============================================== =========
-cells added (patch, flip-flops, inverters,     2,542
+cells added (patch, flip-flops, inverters,     2,844
 isolation buffers, repair)
-cells removed (left without a load, and        89
+cells removed (left without a load, and        185
 the merged register)
 registers renamed                              7
-patch nets (new, rewired or left by a          4,462
+patch nets (new, rewired or left by a          5,051
 removed cell)
-isolation buffers                              11
+isolation buffers                              19
 new flip-flops across leaf nets                24 of 32
-fill cells taken out / put back in the gaps    12,340 / 1,684
+fill cells taken out / put back in the gaps    13,744 / 2,290
 ============================================== =========
 
 **Scan.** The 32 new flip-flops are SDFH scan flip-flops, each followed by an
@@ -148,11 +175,15 @@ stretched so.
 **Repair.** The stage's repair sizes and buffers the patch's own cells and
 nets only. Every release 2.0 cell is dont_touch, and so is every release 2.0
 net whose pins are unchanged or that still has loads of its own, since a load
-on a held cell stops the resizer from buffering (RSZ-3006). Of the 1,781
-release 2.0 nets that gained new loads, 11 got an isolation buffer beside
-their driver that takes the new loads: those whose slew passed 85% of the
-320 ps limit and those on which one of release 2.0's own loads had under
-60 ps of setup slack. Clock nets are never isolated. The setup repair then
+on a held cell stops the resizer from buffering (RSZ-3006). Of the 1,913
+release 2.0 nets that gained new loads, 19 got an isolation buffer that
+takes the new loads: those whose slew passed 85% of the 320 ps limit, those
+on which one of release 2.0's own loads had under 60 ps of setup slack, and
+every net that an input port drives (six: s_axis_tvalid, s_axis_tuser[0]
+and [1], s_axis_tlast, m_axis_tready and cpl_ready), so that each port still
+meets a buffer before any logic. The buffer stands beside the net's driver,
+or for a port's net at the centre of the new loads, as release 2.0's input
+buffers stand beside their logic. Clock nets are never isolated. The setup repair then
 sees every signal wire with 1.25 times the platform's resistance and
 capacitance and keeps a margin of 40 ps; the hold repair sees the patch's
 wire delays derated to 0.75 and keeps 25 ps.
@@ -161,10 +192,17 @@ Paths through new cells after the stage's repair
 (build/gpc_stall/eco/reports/new_paths_after_setup_repair_scaled_wires.txt
 and new_paths_after_repair.txt)::
 
-    u_scheduler.stalled_q$_SDFFE_PP0P_/D           setup at SS, scaled wires   +40.70 ps
-    u_scheduler.decode_address_q[2]$_DFF_P_/D      setup at SS, scaled wires   +43.57 ps
-    u_scheduler.decode_address_q[1]$_DFF_P_/D      setup at SS, scaled wires   +43.78 ps
-    u_engine_0.u_tag_delay.stage_q[3][6]$_DFF_P_/SI  hold at FF, derated wires  +24.21 ps
+    s_axis_tready$_SDFF_PP0_/D                     setup at SS, scaled wires   -7.51 ps
+    u_ingest.count_q[5]$_SDFFE_PP0P_/D             setup at SS, scaled wires   +25.98 ps
+    s_axis_tready$_SDFF_PP0_/D                     setup at SS                 +60.22 ps
+    u_scheduler.stop_q$_SDFFE_PP0P_/D              setup at SS                 +61.92 ps
+    u_scheduler.check_row_q$_SDFF_PP0_/SI          hold at FF, derated wires   +24.32 ps
+
+The worst path on scaled wires runs from s_axis_tlast (33.1 fF on the port,
+147.7 ps) through its isolation buffer and four cells to s_axis_tready's
+register; the repair's 40 ps margin left it 7.5 ps short there, and +60.2 ps
+on the platform's own wire values. In the sixth build the apply step read
+-269.0 ps on the same endpoints.
 
 Route
 =====
@@ -176,111 +214,88 @@ then every other net's wiring is turned into special wiring with the same
 shapes, so that the detailed router sees it as fixed metal and changes
 nothing else. A session runs the detailed router to iteration 10. If markers
 are left, it adds every held net that a marker names to
-build/gpc_stall/eco/released_nets.txt and stops, and make starts the next
-session, five in all at most, in which those nets lose their wires and are
-routed with the patch from the start. From the second session on, the held
-nets with wiring within 0.1 um of a marker on its layer are released with
-them (clock nets excepted), since in the fourth build each of sessions 2 to 4
-met a single new short. flow/eco/splice.py then copies the new wiring into
-the patched database.
+build/gpc_stall/eco/released_nets.txt, and from the second session on the
+held nets with wiring within 0.1 um of a marker on its layer too (clock nets
+excepted). It also keeps its own wiring: the patch nets that a marker names
+or touches within 0.1 um, and those that break the antenna rules, are listed
+to route again, and the others are written to
+build/gpc_stall/eco/kept_wiring.txt with the session that routed them. make
+then starts the next session, five in all at most, in which the kept nets
+are held as special wiring like release 2.0's, and only the released nets
+and the nets to route again lose their wires and are routed.
+flow/eco/splice.py then copies each net's wiring into the patched database
+from the session that routed it.
 
 Sessions of this build:
 
-======= ========= ========= ========= ======== =========
-session nets to   markers   markers   time (s) peak (GB)
-        route     after the at its
-        (released first     end
-        before)   iteration
-======= ========= ========= ========= ======== =========
-1       4,374 (0) 4,859     63        1,731    32.0
-2       4,411     4,804     3         2,044    33.0
-        (37)
-3       4,418     4,888     2         2,864    32.8
-        (44)
-4       4,424     4,806     0         2,344    32.9
-        (50)
-======= ========= ========= ========= ======== =========
+======= ========== ======== ======== ========== ======== =========
+session nets to    held     markers  markers    time (s) peak (GB)
+        route      nets     after    at its
+                   released the 1st  end
+                   before   iteration
+======= ========== ======== ======== ========== ======== =========
+1       4,867      0        5,461    67         1,982    33.2
+2       163        41       661      6          998      23.6
+3       24         55       176      0          423      9.6
+======= ========== ======== ======== ========== ======== =========
 
-Session 1's 63 markers named 37 held nets. Session 2 ended with three
-markers (two M2 shorts, one against a clock gate's output net, and an M3
-spacing to VSS) and released 1 named net and 6 beside the markers; session 3
-ended with two M2 shorts at other places and released 2 and 4. Session 4
-ended clean. The release of neighbours therefore did not stop the single new
-shorts: each session routes the patch from the start, and its shorts fall
-elsewhere. The route took 8,983 s (2 h 30 min) at up to 33.0 GB. Sessions 3
-and 4 shared the machine with the corner repair's trial runs (up to 11 GB and
-about three cores), which is most of why they took longer than session 1.
+Session 1's 67 markers named or touched 122 patch nets and 41 held nets,
+which session 2 routed with the other 4,745 patch nets held; its 6 markers
+sent 10 patch nets and 14 more held nets to session 3, which ended clean.
+The route took 3,403 s (57 minutes), against 3,988 s in five sessions for
+the sixth build and 8,983 s for the fifth, whose sessions each routed the
+whole patch again. The splice took 4,739 nets from session 1, 159 from
+session 2 and 24 from session 3 (4,922 routed nets of the 5,051 on the patch
+list and the 55 released; the other 184 on the list are nets that the
+removed cells left).
 
 Repair after the route
 ======================
 
-Two steps now follow the splice in the stage (flow/make/stall.mk). The
-fifth build ran the first and stopped in it, and the rest of the stage was
-run by hand with make's own command lines, as listed below.
+Three steps follow the splice in the stage (flow/make/stall.mk), and the
+seventh build ran them all by make.
 
 **Corner spacing.** flow/eco/corners.py checks the patch and released nets'
 wiring in the spliced database with the router's own checker
-(``drt::check_drc``) in 17 boxes over the patch (2,803 checker tiles) and
-mends each corner spacing pair against a held net's line end by extending
-the patch wire's end 1 nm past the held end, so that the two run in
-parallel at the track spacing. It then checks the boxes again, takes back
-a patch that made a new marker, and stops on any marker on a patch net that
-it cannot clear, except those at the seams of one net's own wire pieces
-(below). On the fifth build (1,807 s, 12.3 GB, 8 threads, beside a
-trial run of the same script):
-
-======================= ====== ====== ==========================
-marker on a patch net   before after  note
-======================= ====== ====== ==========================
-corner spacing, M2      169    1
-corner spacing, M3      359    3
-corner spacing, M4      2      1
-corner spacing, M5      1      0
-end-of-line keepout     54     53     one between two patch
-                                      nets on M3 not cleared
-other (EOL spacing,     24     24
-metal spacing, width)
-======================= ====== ====== ==========================
-
-527 markers got 521 patches on 471 nets. The step stopped on one
-end-of-line keepout between two patch nets (eco_net_38 against eco_net_53
-at (136.890, 115.700) um), which no extension cleared, so make stopped and
-the mended database was not written. The version that ran was an earlier
-draft of the committed one, whose joins now cover the whole wire pieces at
-a line end; that clears the pair, checked on those two nets alone. The
-committed version run on the fourth build's spliced database (4 threads,
-29 min, 12.1 GB, beside other runs) left no failing marker:
+(``drt::check_drc``) in boxes over the patch and mends each corner spacing
+pair against a held net's line end by extending the patch wire's end 1 nm
+past the held end, so that the two run in parallel at the track spacing; an
+end-of-line keepout between abutting pieces of one line end is mended by
+joining them. It then checks the boxes again and moves a pair that is still
+there, or a new marker next to a patch, on to its next choice. Markers that
+no patch clears are listed and the database is written all the same, for
+the sign-off routing and DRC checks to judge. On the seventh build (1,025 s,
+13.2 GB, 8 threads, 20 boxes of 2,921 checker tiles,
+build/gpc_stall/eco/corner_reports/corners.txt):
 
 ======================= ====== ====== =======
 marker on a patch net   before after  failing
 ======================= ====== ====== =======
-corner spacing, M2      163    0      0
-corner spacing, M3      375    3      0
-corner spacing, M4      3      1      0
-other types, M2 to M5   90     83     0
+corner spacing, M2      219    1      0
+corner spacing, M3      457    4      2
+corner spacing, M4      6      3      0
+corner spacing, M5      2      1      0
+end-of-line keepout     84     81     0
+end-of-line spacing     14     14     0
+metal spacing           15     15     0
+min width               3      0      0
+total                   800    119    2
 ======================= ====== ====== =======
 
-The committed version was then run by hand on the fifth build's spliced
-database (4 threads, 29 min, 12.1 GB, beside the signoff run): 528 markers
-patched by 522 patches on 472 nets, no marker left without a patch that
-clears it, and exit 0. Its database (outside the build folder) has not been
-extracted, timed or checked by signoff, so the fifth build's final database
-is still the one without the mending.
+678 markers got 668 patches on 562 nets (675 extended line ends, 3 joined
+pieces). Two M3 corner pairs stay, each between two release 2.0 nets that
+the route released and routed again: _002540_ and _016294_ at (42.354,
+7.966) um, and _012975_ and net6580 at (56.754, 35.899) um; no extension of
+either clears it. The 117 markers left that are not failed lie at seams of
+one net's own wire pieces: inside a single rectangle of one net's metal, or
+at a corner of one wire piece where the net's metal runs on. Whether the
+checker reports them depends on the box, and release 2.0's own database
+shows markers of this kind; that rule is a weakness of the step, since a
+real marker of that kind would pass it. The router's checker keeps the
+wiring that it read on its first call, so the script clears its design
+before every check of edited wiring.
 
-All 536 pairs of the fourth build's signoff routing list were among the
-markers it found, and its 537 patches changed 477 nets, all on the patch or
-released lists, by added shapes only. The markers left are not failed: 83
-lie inside a single rectangle of one net's own metal and 4 name a corner of
-one wire piece where the net's metal runs on, and whether the checker
-reports them depends on the box (release 2.0's own database shows 11 of
-this kind). That rule is a weakness of the step: a real marker of that kind
-would pass it. The router's checker keeps the wiring that it read on its
-first call, so the script clears its design before every check of edited
-wiring. The DRC deck and signoff's routing check have not been run on a
-mended database, and a 1 nm parallel run between short stubs may still
-break the deck's corner-to-corner rule, which exempts only long edges.
-
-**Threshold swaps.** flow/lib/extract.tcl extracts the database (56 s), and
+**Threshold swaps.** flow/lib/extract.tcl extracts the database (52 s), and
 flow/eco/timing.tcl times it at SS and FF with the functional SDC and swaps
 cells to a faster threshold flavour of the same footprint: every cell on
 each path under 5 ps of setup slack, a round at a time, then the driver of
@@ -289,154 +304,152 @@ and the SPEF stays valid; the step fails if a cell moved, hold at FF fell
 below the smaller of 3 ps and its start, or a pin stays over 320 ps. The
 resizer's own swap (``repair_timing -sequence vt_swap``) crashed in the
 global router's callback here, so the swaps are the script's own. On the
-fifth build's spliced database (run by hand, since corners.py had
-stopped):
+seventh build (146 s, 4.9 GB):
 
 =================================== ========= ============ =========
 figure                              before    setup swaps  slew swaps
 =================================== ========= ============ =========
-setup at SS                         -1.1 ps   +7.3 ps      +7.3 ps
-negative slack sum at SS            -2.1 ps   0            0
-hold at FF                          +2.2 ps   +2.2 ps      +2.2 ps
+setup at SS                         -2.9 ps   +5.1 ps      +5.1 ps
+negative slack sum at SS            -6.7 ps   0            0
+hold at FF                          +3.0 ps   +3.0 ps      +3.0 ps
 input pins over 310 ps              10        10           0
 =================================== ========= ============ =========
 
-Round 1 swapped 20 cells on the 4 endpoints under 5 ps (rst_network's
-paths to the clock gate enables among them), and the slew step swapped the
-driver of u_estimator.count_q[14] (SDFHx1, L to SL), whose net feeds eight
-gates, hard_q[27]'s scan input and an isolation buffer. 21 release 2.0
-cells changed flavour in all (build/gpc_stall/eco/reports/resized_cells.txt).
-On the fourth build's final database the same script gave +7.3 ps from
--1.8 ps.
+Round 1 swapped 9 cells on the 3 endpoints under 5 ps, release 2.0's paths
+from the network's reset register rst_network to clock gate enables
+(rst_network's own register, two placement buffers, two wire
+buffers, a NAND and three clock gate copies), and the slew step swapped the
+driver of u_estimator.count_q[14] (SDFHx1, L to SL), as in the fifth build.
+The ingest's paths from the ports, 224.5 ps short in the sixth build, are
+not among the endpoints under 5 ps.
 
-Compare (build/gpc_stall/eco/reports/compare.txt)::
+Compare (build/gpc_stall/eco/reports/compare.txt, 57 s)::
 
-    nets_rerouted                4506
-    nets_in_patch_list           4462
-    nets_released_for_the_route  50
+    nets_rerouted                5099
+    nets_in_patch_list           5051
+    nets_released_for_the_route  55
     nets_rerouted_outside_patch  0
-    cells_added                  2549
-    cells_removed                96
+    cells_added                  2851
+    cells_removed                192
     cells_moved                  0
-    cells_resized                21
-    fill_removed                 12340
-    fill_added                   1684
+    cells_resized                10
+    fill_removed                 13744
+    fill_added                   2290
 
 Every net whose wiring differs from release 2.0's is on the patch list or
-among the 50 released nets, and no release 2.0 cell moved. The 7 renamed
-registers count as added and removed here, and the 21 resized cells are the
+among the 55 released nets, and no release 2.0 cell moved. The 7 renamed
+registers count as added and removed here, and the 10 resized cells are the
 flavour swaps above; compare.py fails on any other change of master.
-
-The stage's last commands were run by hand from the commit that carries
-the scripts (extract.tcl, timing.tcl and compare.py with make's variables),
-and ``gpc_eco.odb`` was then marked up to date (its repair stamp had moved
-with the edits to corners.py and compare.py) so that make's finish, GDS,
-view and check recipes took it as built.
 
 Timing and checks after extraction
 ==================================
 
-On the finished database, ``make stall-signoff-level`` ran the whole signoff
-run of level ``gpc_stall`` (8 threads, ``--record``) from the main checkout
-at commit dc4cd17 with this record uncommitted. It gave::
+On the finished database, ``make VARIANT=stall BUILD=build/gpc_stall
+SIGNOFF_CORES=7 signoff-level`` ran the whole signoff run of level
+``gpc_stall`` (``--record``) beside the own checks, from the main checkout at
+commit 8412ad3 with this record uncommitted. It gave::
 
-    SIGNOFF FAIL gpc_stall (not signed off): 26 passed; failed: routing; open: equiv, drc; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL gpc_stall (not signed off): 26 passed; failed: routing, drc; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
 
 ======================= ====== ==================================================
 check                   result items
 ======================= ====== ==================================================
-lock, size, structure,  PASS   all items
+lock, size, structure,  PASS   all items; 69,370 synthesized cells
 design, crossings
 bench, coverage         PASS   15 of 15, 3 of 3
-gatesim, mutants        PASS   24 of 24, 2 of 2
-rtl                     PASS   7 of 7
-frozen                  PASS   6 of 6 (96 changes under except)
+gatesim, mutants        PASS   24 of 24; 27 of 30, control 15 of 20
+rtl, frozen             PASS   7 of 7, 6 of 6
 placement, lvs          PASS   4 of 4, 7 of 7
-slack                   PASS   36 of 36: setup +7.3 ps at SS, hold +2.6 ps at FF
-electrical, clocks,     PASS   all items
-sdc, parasitics,
+slack                   PASS   36 of 36: setup +5.1 ps at SS, hold +3.0 ps at FF
+electrical              PASS   13 of 13 (port_buffers included)
+clocks, sdc, parasitics PASS   all items
 corners, power, grid, ir
-equiv                   OPEN   5 of 6: 16 syndrome registers undecided ('tool:')
-routing                 FAIL   5 of 9: corner spacing 168 M2, 355 M3, 1 M4, 1 M5
-drc                     OPEN   3 of 5 on 112 of 560 windows: M2.S.6 71, M3.S.6 151
-goals                   PASS   cells_added 2,549, stall frame 2,099 cycles
+equiv                   OPEN   5 of 6: 14 syndrome registers undecided ('tool:')
+routing                 FAIL   corner spacing 1 M2, 2 M3; and the pending rows of
+                               M4 and M5, under which nothing fails now
+drc                     FAIL   the pending rows M2.S.6 and M3.S.6, under which
+                               nothing fails now (no marker in the deck's windows)
+goals                   PASS   cells_added 2,851, stall frame 2,099 cycles
 ======================= ====== ==================================================
 
-The removal of the merged register and the seven renames closed rtl and all
-of equiv's scheduler mismatches, as the trial had shown. The threshold swaps
-closed setup and slew. Corner spacing is as in the fourth build, since this
-database lacks the corner repair; the M5 pair was not on the pending list,
-so routing reads failed. equiv's 16 undecided registers are proved by the
-own check flow/check/equiv_points.py (16 of 16 equal).
-
-The own checks that the level's make started were stopped, since that make
-began to rebuild the ECO stage (its repair stamp had moved with the edits to
-corners.py and compare.py), and they were run again on their own. The
-hand-off make, started two minutes into the signoff run, also rebuilt the
-patched source copy build/gpc_stall/src from the same patch, since the
-commit had added files to the tree; the bench and design checks had passed
-by then.
+Setup and the port buffers, which failed in the sixth build, pass. drc and
+routing read failed partly because the pending list still held the fifth
+build's rows; signoff/pending now lists only what fails. The two M3 pairs
+are the corner step's two unmended markers; the M2 pair, between _019234_
+and the new flip-flop lane_differs_q[5] at (138.520, 127.305) um, is one
+that the router's checker did not report in the corner step's boxes.
 
 **Own checks** (build/gpc_stall/checks, all passed):
 
 ======================= ====== =================================================================
 check                   result figure
 ======================= ====== =================================================================
-reset                   PASS   4-edge reset, outputs known 6,209 cycles
+reset                   PASS   4-edge reset, outputs known
 scan                    PASS   16 chains of 1,281 flip-flops shift a 1,297-bit pattern
-insertion delay         PASS   217.1 to 328.0 ps at SS, 152.1 to 239.0 ps at FF, both modes
-SLVT share              PASS   6.01% (4,541 of 75,614 cells), 3 flip-flops
-hold at SRAM inputs     PASS   +10.4 ps at FF, func; 2,335 hold buffers
-hold in shift           PASS   +2.9 ps at FF at a scan input
-bank-to-engine          PASS   worst cycle 4, +135.7 ps (release 2.0: +137.1 ps)
-equiv points            PASS   16 of 16 undecided registers proved
+insertion delay         PASS   217.0 to 327.9 ps at SS, func; every corner and mode passes
+SLVT share              PASS   6.10% (4,624 of 75,820 cells), 1 flip-flop
+hold at SRAM inputs     PASS   +10.3 ps at FF, func
+hold in shift           PASS   +3.2 ps at FF at a scan input
+bank-to-engine          PASS   worst cycle 3, +125.4 ps
+equiv points            PASS   14 of 14 undecided registers proved
 ======================= ====== =================================================================
+
+Not run on this build: ``signoff run --release`` (equiv is open, and
+routing fails), the hand-off (``make stall-handoff stall-handoff-check``;
+runs/release.rst still gives the fifth build's), and ``make signoff``. A
+top-level ``make signoff`` started in the kept build folder re-extracted
+release 2.0's routed database, because its SPEF rule depends on
+flow/lib/extract.tcl by date and the checkout was newer, and then began
+release 2.0's late repair; it was stopped, and the variant's level was run
+by its own make as above. Release 2.0's signoff run was not repeated: its
+database is byte for byte the one whose release run passed (Earlier builds,
+Sixth build).
 
 Stage time and memory
 =====================
 
-Stages of release 2.0's rebuild (``make signoff-build``, 8 threads, from
-build/times.txt) and of the fifth build of the ECO stage:
+Stages of release 2.0's rebuild for the sixth build (``make signoff-build``,
+8 threads, from an empty build folder, build/times.txt) and of the seventh
+build of the ECO stage (8 threads, alone on the machine but for one CI run
+of ``.ci/run`` beside its route):
 
 =============================== ========== ===========
 stage                           time (s)   peak (GB)
 =============================== ========== ===========
-synthesis                       102        0.5
-floorplan                       20         1.0
-global placement                723        1.6
-detailed placement              63         1.3
-clock tree                      411        2.4
-clock tree repair               172        2.0
-global route                    813        3.5
-detailed route                  2,657      38.4
-release 2.0's late repair       2,073      41.9
-finish, GDS, SPEF, views        541        3.0
-variant synthesis               110        0.5
-netlist dumps                   47         2.6
-patch (simulation and ABC)      177        0.6
-release 2.0's leaf slack        63         2.7
-apply (place, stitch, repair)   752        7.0
-route, four sessions            8,983      33.0
-splice                          15         1.6
-corner repair (stopped)         1,807      12.3
-extraction (by hand)            56         1.2
-threshold swaps (by hand)       192        4.9
-compare (by hand)               about 40   2.5
-finish, GDS, SPEF, views        689        3.0
+synthesis                       121        0.5
+floorplan                       26         0.9
+global placement                605        1.6
+detailed placement              54         1.3
+clock tree                      364        2.4
+clock tree repair               139        2.0
+global route                    735        3.5
+detailed route                  2,518      38.4
+extraction                      50         1.2
+release 2.0's late repair       2,373      42.1
+finish, GDS, SPEF, views        584        3.0
+variant synthesis               105        0.5
+netlist dumps                   40         2.6
+patch (simulation and ABC)      168        0.6
+release 2.0's leaf slack        67         2.7
+apply (place, stitch, repair)   558        7.1
+route, three sessions           3,403      33.2
+splice                          26         1.6
+corner repair                   1,025      13.2
+extraction                      52         1.2
+threshold swaps                 146        4.9
+compare                         57         2.5
+finish, GDS, SPEF, views        594        3.0
 =============================== ========== ===========
 
-Release 2.0 took 2 h 6 min to its views and this build of the ECO stage
-3 h 35 min to the variant's views, 5 h 41 min in all before the two signoff
-runs. That is over the six hours that ``make signoff`` may take once the
-signoff runs are added. The route's four sessions (2 h 30 min) and the
-corner repair (30 min) are most of it, and both ran beside trial runs of the
-corner repair on the same machine (about three cores and up to 11 GB), so
-they are slower than they would be alone; apply took 752 s against 558 s in
-the fourth build for the same reason. The route needs fewer sessions before
-a clean run can fit: a later session that keeps the earlier session's patch
-wiring and routes only the nets around its markers is the next change to
-try. The single clean ``make signoff`` of both levels, which is the figure
-that counts (doc/design_review.rst, E2), has not been run.
+Release 2.0 took 2 h 6 min to its views and the seventh build of the ECO
+stage 1 h 44 min to the variant's, 3 h 50 min in all before the two signoff
+runs, against 5 h 41 min for the fifth build's stages on a shared machine.
+The route's kept wiring cut it from four sessions that each routed the
+whole patch (8,983 s) to three that route only what the markers touch
+(3,403 s). A single clean ``make signoff`` of both levels on one commit,
+which is the figure that counts (doc/design_review.rst, E2), has not been
+run; its stages should fit in the six hours with the two signoff runs
+(about 40 minutes each, side by side) on this machine.
 
 Earlier builds
 ==============
@@ -523,10 +536,88 @@ that pin an access point, so the cause is not known. The fourth build was
 therefore routed with special wiring, as the third was, and its corner
 spacing stays open (below).
 
+**Fifth build** (patch of commit 573a92e, scripts of commit dc4cd17). It
+added 2,549 cells and removed 96, and rerouted 4,506 nets (4,462 on the
+patch list and 50 released), none outside, in four route sessions that each
+routed the whole patch again (8,983 s, 33.0 GB at most). The patch's
+register removal and seven renames closed rtl and equiv's scheduler
+mismatches, and the first threshold swaps took setup from -1.1 to +7.3 ps at
+SS (21 release 2.0 cells swapped, hold +2.2 ps at FF). The corner step, in an
+earlier draft, mended 527 of 609 markers and stopped on one end-of-line
+keepout between two patch nets, so extraction, swaps and compare were run by
+hand on the spliced database without the mending. The whole signoff run gave
+``SIGNOFF FAIL gpc_stall (not signed off): 26 passed; failed: routing; open:
+equiv, drc``: corner spacing 168 M2, 355 M3, 1 M4 and 1 M5 pairs, and the
+deck's M2.S.6 71 and M3.S.6 151. Every own check passed. Release 2.0's
+rebuild took 2 h 6 min to its views and the stage 3 h 35 min to the
+variant's, on a machine shared with trial runs.
+
+**Sixth build** (patch of commit 4846a6f, the first with the port mends of
+doc/design_review.rst, F1 and F2; scripts of commits 6650279, 14ed25d and
+d82dda6). Release 2.0 was first rebuilt on this machine by ``make
+signoff-build`` (8 threads) from an empty build folder, and its final
+database came out byte for byte as before (SHA-256 352df2749026304c) in
+about 123 minutes of tool time; ``signoff run signoff/gpc.toml --release``
+on it gave ``SIGNOFF PASS gpc: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``. The port mends brought 27 more changed endpoints
+(48 in all) and 2,607 copied cells. The apply step first stopped with ``held
+net s_axis_tlast has no driver`` (a port-driven net to isolate), and once an
+isolation buffer on such a net went beside the port's pin, it added 2,866
+cells and removed 154. The route was the first in which a session that
+leaves markers keeps its own wiring away from them, so that the next session
+routes only the nets at the markers and the held nets released there:
+
+======= ========== ======== ======== ========== ======== =========
+session nets to    held     markers  markers    time (s) peak (GB)
+        route      nets     after    at its
+                   released the 1st  end
+                   before   iteration
+======= ========== ======== ======== ========== ======== =========
+1       4,780      0        5,609    71         1,978    32.5
+2       172        41       653      12         978      19.7
+3       52         59       265      1          606      12.6
+4       7          61       110      2          238      9.9
+5       10         65       77       0          188      9.4
+======= ========== ======== ======== ========== ======== =========
+
+The route took 3,988 s (66 minutes) against the fifth build's 8,983 s. The
+corner step (1,106 s, 12.8 GB) mended 692 of 830 markers with 690 patches on
+589 nets and stopped on four that no patch clears (an M3 corner pair between
+bank_address[17] and eco_net_242 at (138.798, 120.826) um, an M6 end-of-line
+keepout, and two M1 spacing markers under one net's own VIA12), so the rest
+of the stage was run by hand, the corner step from a scratch copy that
+skipped its stop. Extracted, setup read -224.5 ps at SS and -219.8 ps after
+19 threshold swaps (hold +2.3 ps at FF). The whole signoff run gave
+``SIGNOFF FAIL gpc_stall (not signed off): 24 passed; failed: routing, drc,
+slack, electrical; open: equiv``:
+
+- slack: -219.8 ps at SS (-41.0 ps at TT) from s_axis_tvalid to the
+  ingest's mode_q[0], 3 endpoints. The path ran through the isolation buffer
+  at the port's pin (x = 2.7 um), an inverter beside it, an OR4 at x =
+  42.7 um, five OR gates at x = 130 um, three wire buffers back west to an
+  OA21 at x = 2.7 um and two cells at x = 129 um: 564 ps from the port to the D pin, where release
+  2.0 takes 268 ps through 8 cells beside its input buffer at x = 125.7 um
+  (+44.9 ps). Synthesis had put the port input at the head of the tile
+  count's compare (ABC takes every input to arrive at the clock edge), and
+  apply.tcl had placed each cell on a port net at the port's pin before the
+  cells beyond it. Both are mended for the seventh build (The patch,
+  Placement, scan and repair).
+- electrical: port_buffers failed on cpl_ready and m_axis_tready, input
+  ports that the port mends gave new loads without an isolation buffer.
+- routing and drc: the one M3 corner pair that the corner step had left
+  (routing) and one M3.S.6 marker at the same place (drc), and nothing under
+  the pending rows of M2, M4 and M5; the corner repair and kept wiring
+  cleared the rest.
+- equiv: the 16 syndrome registers of the 'tool:' row.
+
+Every own check passed on it (reset, scan, insertion delay, SLVT share
+6.21%, hold at the SRAM inputs +10.4 ps and in shift +2.8 ps, bank-to-engine
+worst cycle 3 at +129.2 ps).
+
 Layout
 ======
 
-runs/gpc_stall_layout.png is the fifth build's routed GDS as
+runs/gpc_stall_layout.png is the seventh build's routed GDS as
 flow/report/layout_picture.py draws it in ``make stall-finish``
 (build/gpc_stall/final/gpc_layout.png), the same view as release 2.0's
 runs/gpc_layout.png.

@@ -22,6 +22,11 @@ as rebuilt from commit 7737cf8 (SHA-256 352df2749026304c),
 
     SIGNOFF PASS gpc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The current build of release 2.1 is the seventh (:doc:`eco_stall`), whose
+whole signoff run gave ``SIGNOFF FAIL gpc_stall (not signed off): 26 passed;
+failed: routing, drc; open: equiv``. Its hand-off has not been written; the
+one below is the fifth build's and does not match the current patch.
+
 Hand-off
 --------
 

@@ -48,6 +48,15 @@ closure run's routed block, with `signoff run --only slack,drc`, showed both
 closed before the clean run reached its ECO; the clean run's ECO database is
 byte for byte the trial's.
 
+Release 2.0 has two faults at its ports, which release 2.1 mends
+(doc/design_review.rst, F1 and F2). When rst_n is first sampled low at edge
+k, s_axis_tready, m_axis_tvalid and cpl_valid still read 1 at edge k+2, where
+the units behind them are already in reset, so a beat can be handshaken and
+lost there. A header or configuration beat inside a frame aborts it and is
+discarded, so the next frame, sent whole, is dropped or decoded under the
+previous configuration. Release 2.0's documents describe its behaviour as
+built, and its RTL stays as signed off.
+
 `signoff run --release` on the same build from the main checkout gave
 `SIGNOFF PASS gpc: 29 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults`, and the hand-off of this block (`make handoff
@@ -58,7 +67,7 @@ record, is the first closure run's block, which is not signed off.
 |---|---|---|---|
 | clock at SS | 893 ps | setup +4.5 ps at SS, hold +3.5 ps at FF (signoff, extracted); 36 of 36 slack items pass | runs/closure.rst |
 | four-pass frame | 3,950 cycles with the one engine (2,900 with two) | 3,154 cycles (signoff goal passes) | runs/closure.rst |
-| cells | about 50,000 | 66,973 synthesized, 73,161 routed | runs/trial_synthesis.rst, runs/closure.rst |
+| cells | about 50,000 planned; signoff allows 75,000 synthesized logic cells | 66,973 synthesized (62,235 logic cells, buffers and ties aside), 73,161 routed | runs/trial_synthesis.rst, runs/closure.rst; size check on the rebuilt synthesis (runs/eco_stall.rst, Sixth build) |
 | utilization at global placement | 46% | 45.92% (49.13% routed) | runs/closure.rst |
 | outline | 1.4:1, frozen | 199.26 x 278.91 um, die area goal passes | runs/closure.rst |
 | SLVT share | at most 35% | 5.56% (4,071 of 73,161 cells, no flip-flop) | own check, runs/closure.rst |
@@ -76,70 +85,64 @@ record, is the first closure run's block, which is not signed off.
 
 ### Release 2.1
 
-**Release 2.1 is not signed off.** The fifth build of its ECO stage
-(runs/eco_stall.rst) made the variant's database from the committed patch
-(commit 573a92e) and the scripts of commit dc4cd17: 2,542 cells added, 89
-removed (release 2.0's register decode_address_q[31], which the variant's
-synthesis merged, among them) and 7 registers renamed as the variant names
-them, no release 2.0 cell moved and 21 swapped to a faster threshold flavour
-of the same size, 4,506 nets rerouted against a patch list of 4,462 and 50
-held nets released for the route, none outside those. The new corner repair
-step (flow/eco/corners.py) mended 527 of the 609 router markers on patch
-nets, most of them corner spacing pairs against held wiring, but stopped on
-one end-of-line keepout between two patch nets, so make stopped and its
-database was not written. The threshold swaps, the compare and the finish
-were then run by hand from the spliced database without the corner repair.
-The whole signoff run of level `gpc_stall` on it (`make stall-signoff-level`
-from commit dc4cd17, records uncommitted) gave:
+Release 2.1 is release 2.0 with the stall stop and with two mends of the
+ports (doc/design_review.rst, F1 and F2): s_axis_tready, m_axis_tvalid and
+cpl_valid close one edge before the units behind them reset, and a header
+or configuration beat that aborts a frame starts the next frame. Both are in
+eco/stall.patch with their tests (bench items reset_ports, abort_header and
+abort_config, two model tests, and the four-state reset simulation, which
+checks the three handshakes at 0 after edge 2), and they reach the layout
+through the same ECO on release 2.0's final database.
 
-    SIGNOFF FAIL gpc_stall (not signed off): 26 passed; failed: routing; open: equiv, drc; not applicable: antenna, rebuilt, levels, faults, record
+**Release 2.1 is not signed off.** The seventh build of the ECO stage
+(runs/eco_stall.rst) was made by make alone from commit 41ea8f3 on release
+2.0's final database (rebuilt on this machine, byte for byte the same):
+2,851 cells added, 192 removed and 7 registers renamed, no release 2.0 cell
+moved and 10 swapped to a faster threshold flavour of the same size, 5,099
+nets rerouted against a patch list of 5,051 and 55 held nets released for
+the route, none outside those. The route took three sessions (57 minutes,
+33.2 GB), and the corner repair mended 678 of the 800 markers on patch nets
+and listed 2 M3 corner pairs that it could not clear. The whole signoff run
+of level `gpc_stall` on it (`make VARIANT=stall BUILD=build/gpc_stall
+signoff-level` from commit 8412ad3, records uncommitted) gave:
 
-Setup (+7.3 ps at SS), hold (+2.6 ps at FF), electrical, rtl, frozen (96
-changes under except), lvs, placement, gatesim (24 of 24), bench,
-coverage, mutants, crossings, grid, power, ir, parasitics, corners,
-clocks, sdc, constrained, exceptions and the goals pass. These miss:
+    SIGNOFF FAIL gpc_stall (not signed off): 26 passed; failed: routing, drc; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
 
-- routing, corner spacing between rerouted nets and held wiring: 168 pairs
-  on M2, 355 on M3, 1 on M4 and 1 on M5 (the M5 pair was not on the pending
-  list, so routing reads failed), since this database lacks the corner
-  repair;
-- drc, the deck's M2.S.6 (71) and M3.S.6 (151) in its 112 windows, of the
-  same cause;
-- equiv: 16 syndrome registers undecided, a 'tool:' row; the own check
-  flow/check/equiv_points.py proves all 16 with ABC and passes.
+Setup (+5.1 ps at SS), hold (+3.0 ps at FF), electrical (port buffers
+included), rtl, frozen, lvs, placement, gatesim, bench, coverage, mutants
+and the goals pass, and every own check passes (runs/eco_stall.rst, Timing
+and checks after extraction). These miss:
 
-Every own check passes (reset, scan shift through 16 chains of 1,281,
-insertion delay 217.1 to 328.0 ps at SS, SLVT 6.01%, hold +10.4 ps at the
-SRAM inputs and +2.9 ps in shift, bank-to-engine cycle 4 at +135.7 ps). The
-own checks that the level's make started were stopped when make began to
-rebuild the ECO stage, and were run again on their own; the hand-off make
-also rebuilt the patched source copy (same content) two minutes into the
-signoff run.
+- routing, corner spacing: 2 M3 pairs between release 2.0 nets that the
+  route released and rerouted, which the corner repair could not clear, and
+  1 M2 pair beside a new flip-flop that its checker did not report;
+- drc and routing also read failed because the pending list still held the
+  fifth build's rows, under which nothing fails now; signoff/pending now
+  lists only what fails;
+- equiv: 14 syndrome registers undecided, a 'tool:' row; the own check
+  flow/check/equiv_points.py proves all 14 with ABC and passes.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench against the model | bit-exact | 15 of 15 bench items, gatesim 24 of 24 | whole signoff run of `gpc_stall`, fifth build |
+| bench against the model | bit-exact | 15 of 15 bench items, gatesim 24 of 24 | whole signoff run of `gpc_stall`, seventh build |
 | stalled frame | goal 2,098 to 2,100 cycles | 2,099 cycles | same run |
 | four-pass frame | 3,950 cycles | 3,154 cycles | same run |
-| cells added | goal at most 2,690 (from the patch's 2,446) | 2,549 (7 renamed registers counted) | same run, goals |
-| clock at SS | 893 ps | setup +7.3 ps at SS, hold +2.6 ps at FF, 36 of 36 slack items | same run |
+| cells added | goal at most 2,975 (from the patch's 2,705) | 2,851 (7 renamed registers counted) | same run, goals |
+| synthesized size | at most 75,000 logic cells (1.5 x 50,000) | 69,370 synthesized (passes) | same run, size |
+| clock at SS | 893 ps | setup +5.1 ps at SS, hold +3.0 ps at FF, 36 of 36 slack items | same run |
 | layout | no short, no open | lvs passes | same run |
-| routing, DRC | LEF rules and the deck | fail: corner spacing (mending step not in this database) | same run |
+| routing, DRC | LEF rules and the deck | fail: 3 corner spacing pairs (routing); the deck's windows clean | same run |
 | scan | 16 balanced, non-inverting chains | 16 chains of 1,281; 24 of 32 new flip-flops across leaf nets | own checks, runs/eco_stall.rst |
 
-Open for release 2.1: a build with the committed corner repair in it (run
-by hand on the fifth build's spliced database, it patched all 528 markers it
-judges and passed, but its result was not timed or signed off; the markers
-it leaves at its box seams are not failed, a written weakness), the route's sessions
-(four, 2 h 30 min), `signoff run --release` of the variant, and the single
-clean `make signoff` of both levels on one commit with its stage table, so
-neither release has a sign-off run that includes the ECO
-(doc/design_review.rst, E2). The fifth build's stages of both levels took
-5 h 41 min to their views on a shared machine, over the six hours once the
-signoff runs are added. `make stall-handoff stall-handoff-check` wrote the
-variant's hand-off folder from the fifth build and its read-back passed
-(runs/release.rst, Release 2.1); it is the hand-off of a block that is not
-signed off.
+Open for release 2.1: the three corner spacing pairs; `signoff run
+--release` of the variant; the hand-off of this build (runs/release.rst
+gives the fifth build's); and the single clean `make signoff` of both
+levels on one commit with its stage table, so neither release has a
+sign-off run that includes the ECO (doc/design_review.rst, E2). A
+top-level `make signoff` in a kept build folder reruns release 2.0's
+extraction and late repair when the checkout is newer than the build,
+since the routed SPEF's rule depends on flow/lib/extract.tcl by date (a
+written weakness; a clean build is not affected).
 
 ## Rebuilding the block
 
@@ -201,8 +204,10 @@ found. CI now also runs release 2.1's function checks beside release 2.0's:
 the variant's model tests and `signoff run signoff/gpc_stall.toml --only
 design,bench,coverage,mutants` on the patched copy (669 s for both levels'
 function half together), and the flow half went back to 7 threads
-(`CI_FLOW_CORES`) to leave the function half its cores. No CI run of this
-configuration has been timed in full.
+(`CI_FLOW_CORES`) to leave the function half its cores. In that
+configuration `.ci/run` with an empty HOME, in a clean clone of commit
+41ea8f3, took 861 s (14 min 21 s) and passed, beside an 8-thread detailed
+route of the ECO stage.
 `make check-reset` and `make check-scan` run the project's own reset and scan
 simulations (about 5 and 7 minutes), `make own-checks` runs every own check
 on the final block (flow/check/own_checks.sh), and `make check-bad-inputs`
@@ -265,13 +270,12 @@ Open, and weaknesses written down in the records:
   defines (runs/mutant_survivors.rst), so they stay listed survivors.
 - The placer put the group buffers beside the banks, not at the centre that
   the architecture describes (doc/spec.rst, Floorplan).
-- CI takes about 25 minutes against the aim of 20 (Commands).
 - Release 2.1 is not signed off: its open items are under Release 2.1
   above and in signoff/pending, and its record is runs/eco_stall.rst.
 
 Release 2.0's figures come from the sign-off run: commit 6902831 for every
 stage and 9bad6b6 for the signoff run (RTL of commit 2a78497), and from the
-commits named in each record in runs/. Release 2.1's come from the fifth build of its ECO stage (patch of commit 573a92e, scripts of
-commit dc4cd17, its last steps by hand) and the whole signoff run and own checks on it
-(runs/eco_stall.rst), from the main checkout at commit dc4cd17 with the records uncommitted;
-they are committed in the commit that follows it.
+commits named in each record in runs/. Release 2.1's come from the seventh build of its ECO stage (patch and
+scripts of commit 41ea8f3, by make) and the whole signoff run and own checks
+on it (runs/eco_stall.rst), from the main checkout at commit 8412ad3 with
+the records uncommitted; they are committed in the commit that follows it.
