@@ -86,8 +86,18 @@ $(ROUTED_DATABASE): $(BUILD)/route/routed_inputs.sha256
 	GLOBAL_ROUTE_DATABASE=$(GLOBAL_ROUTE_DATABASE) STAGE_REPORTS=$(@D)/detail_reports STAGE_DATABASE=$@ \
 	  $(OPENROAD) flow/lib/detail_route.tcl > $(@D)/detail_route.log
 
-$(ROUTED_SPEF): $(ROUTED_DATABASE) flow/lib/extract.tcl
+# Each extraction reruns when its database's or extract.tcl's content changes, not their dates, and its SPEF's date
+# line is replaced by a fixed one, so that the same database always gives the same SPEF: the ECO stage hashes the
+# routed SPEF, and the manifest's hash of the final SPEF identifies the block.
+define fix_spef_date
+	sed -i '1,20s/^\*DATE .*/*DATE "not recorded"/' $@
+	head -20 $@ | grep -qx '\*DATE "not recorded"'
+endef
+$(BUILD)/route/spef_inputs.sha256: $(ROUTED_DATABASE) FORCE
+	$(call stamp,$(ROUTED_DATABASE) flow/lib/extract.tcl,$(TOOLS))
+$(ROUTED_SPEF): $(BUILD)/route/spef_inputs.sha256
 	DATABASE=$(ROUTED_DATABASE) SPEF=$@ $(OPENROAD) flow/lib/extract.tcl > $(@D)/extract.log
+	$(fix_spef_date)
 
 # Repair round on extracted timing, for release 2.0 (a variant's ECO stage makes its database instead)
 ifeq ($(VARIANT),)
@@ -109,13 +119,11 @@ $(FINAL_DATABASE): $(BUILD)/final/inputs.sha256
 	  $(OPENROAD) flow/lib/finish.tcl > $(@D)/finish.log
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DATABASE)
 
-# The date line that write_spef writes is replaced by a fixed one, so that the same database always gives the same
-# SPEF and the manifest's hash identifies the block. extract.tcl stays as it is, because it is an input of the routed
-# SPEF and through it of the ECO stage.
-$(FINAL_SPEF): $(FINAL_DATABASE) flow/lib/extract.tcl
+$(BUILD)/final/spef_inputs.sha256: $(FINAL_DATABASE) FORCE
+	$(call stamp,$(FINAL_DATABASE) flow/lib/extract.tcl,$(TOOLS))
+$(FINAL_SPEF): $(BUILD)/final/spef_inputs.sha256
 	DATABASE=$(FINAL_DATABASE) SPEF=$@ $(OPENROAD) flow/lib/extract.tcl > $(@D)/extract.log
-	sed -i '1,20s/^\*DATE .*/*DATE "not recorded"/' $@
-	head -20 $@ | grep -qx '\*DATE "not recorded"'
+	$(fix_spef_date)
 
 $(FINAL_GDS): $(BUILD)/final/gds_inputs.sha256
 	$(TIMED) klayout -zz -r flow/lib/stream_gds.py -rd lyt=$(KLAYOUT_TECH) -rd def_file=$(FINAL_DEF) -rd top=$(BLOCK) \
