@@ -454,6 +454,25 @@ def overlaps(first, second):
     return first[0] <= second[2] and first[2] >= second[0] and first[1] <= second[3] and first[3] >= second[1]
 
 
+def relevant(marker, nets):
+    """Whether a marker is the ECO's: it names a patch or released net, or it is a corner pair between a cell and a
+    held net's wiring, which only a new cell under held wiring gives (release 2.0 has none)."""
+    return bool(marker.nets & nets.keys()) or (
+        marker.kind == CORNER and any(source.startswith("inst:") for source in marker.sources))
+
+
+def reroute_names(block, failing):
+    """The routed signal nets that failing markers name, for the route again that follows this step."""
+    names = set()
+    for marker in failing:
+        for name in marker.nets:
+            net = block.findNet(name)
+            if net is None or net.isSpecial() or net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+                continue
+            names.add(name)
+    return sorted(names)
+
+
 def describe(marker):
     return f"{marker.kind} on {marker.layer} at {' '.join(map(str, marker.box))}: {' '.join(marker.sources)}"
 
@@ -515,7 +534,7 @@ def main():
     scratch = os.path.join(reports, "corner_box.rpt")
     check_started = time.time()
     results = check_boxes(design, block, [box for box, _ in boxes], scratch)
-    before = sorted({marker for markers in results for marker in markers if marker.nets & nets.keys()})
+    before = sorted({marker for markers in results for marker in markers if relevant(marker, nets)})
     print(f"Markers on patch and released nets before: {len(before)} ({time.time() - check_started:.0f} s)")
 
     # Patches, the first choice for every marker not at a seam
@@ -556,7 +575,7 @@ def main():
         fresh = check_boxes(design, block, [boxes[index][0] for index in checked], scratch, reload=True)
         for index, markers in zip(checked, fresh):
             results[index] = markers
-        after = sorted({marker for markers in results for marker in markers if marker.nets & nets.keys()})
+        after = sorted({marker for markers in results for marker in markers if relevant(marker, nets)})
         failing = [marker for marker in after if not at_seam(block, nets, marker)]
         print(f"Check {rounds + 1} after the patches: {len(checked)} boxes, {len(after)} markers on patch and "
               f"released nets, {len(failing)} not at seams ({time.time() - check_started:.0f} s)")
@@ -631,6 +650,12 @@ def main():
     print("\n".join(table))
     print(f"Patches: {len(shapes_added)} on {len(edited)} nets for {len(edits)} markers, {len(unpatched)} markers "
           "without a patch that clears them")
+
+    # Nets of the failing markers, which the stage routes again together, each pair's two nets as regular wiring
+    rerouted = reroute_names(block, failing)
+    with open(os.path.join(reports, "failing_nets.txt"), "w") as handle:
+        handle.write("".join(f"{name}\n" for name in rerouted))
+    print(f"Nets of failing markers to route again: {len(rerouted)}")
 
     category = block.findMarkerCategory(CATEGORY)
     if category is not None:

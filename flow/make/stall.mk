@@ -61,7 +61,16 @@ KEPT_WIRING := $(ECO_FOLDER)/kept_wiring.txt
 SESSION_PREFIX := $(ECO_FOLDER)/route_session_
 SPLICED_DATABASE := $(ECO_FOLDER)/$(BLOCK)_spliced.odb
 CORNERED_DATABASE := $(ECO_FOLDER)/$(BLOCK)_corners.odb
-CORNERED_SPEF := $(ECO_FOLDER)/$(BLOCK)_corners.spef
+FAILING_NETS := $(ECO_FOLDER)/corner_reports/failing_nets.txt
+REROUTE_PREFIX := $(ECO_FOLDER)/reroute_
+UNROUTED_DATABASE := $(REROUTE_PREFIX)unrouted.odb
+REROUTE_RELEASED := $(REROUTE_PREFIX)released_nets.txt
+REROUTE_KEPT := $(REROUTE_PREFIX)kept_wiring.txt
+REROUTE_SCRATCH := $(REROUTE_PREFIX)scratch_routed.odb
+RESPLICED_DATABASE := $(REROUTE_PREFIX)spliced.odb
+REROUTED_DATABASE := $(ECO_FOLDER)/$(BLOCK)_rerouted.odb
+ALL_RELEASED := $(ECO_FOLDER)/released_all.txt
+REROUTED_SPEF := $(ECO_FOLDER)/$(BLOCK)_rerouted.spef
 TREE_SCAN_CHAIN_FILE := $(ECO_FOLDER)/scan_chains.txt
 
 PATCH_INPUTS := $(SYNTH_NETLIST) $(BASE_FINAL_DATABASE) flow/eco/netlist_dump.tcl flow/eco/patch.py $(FLOW_LIBRARY)
@@ -70,8 +79,13 @@ APPLY_INPUTS := $(PATCH_FILE) $(BASE_FINAL_DATABASE) $(BASE_FINAL_SPEF) $(BASE_S
   $(BACK_END_LIBRARY) $(FLOW_BLOCK_DIR)/setup.tcl constraints/gpc_func.sdc
 ROUTE_INPUTS := $(PATCHED_DATABASE) $(PATCH_NETS) $(BASE_FINAL_DATABASE) flow/eco/route.tcl flow/eco/wiring.tcl \
   flow/eco/wiring.py flow/eco/splice.py $(BACK_END_LIBRARY) $(FLOW_BLOCK_DIR)/setup.tcl
-REPAIR_INPUTS := $(SPLICED_DATABASE) $(BASE_FINAL_DATABASE) flow/eco/corners.py flow/eco/wiring.py flow/lib/extract.tcl \
-  flow/eco/timing.tcl flow/eco/compare.py constraints/gpc_func.sdc $(BACK_END_LIBRARY) $(FLOW_BLOCK_DIR)/setup.tcl
+REPAIR_INPUTS := $(SPLICED_DATABASE) $(PATCH_NETS) $(RELEASED_NETS) flow/eco/corners.py flow/eco/wiring.py \
+  $(BACK_END_LIBRARY) $(FLOW_BLOCK_DIR)/setup.tcl
+REROUTE_INPUTS := $(CORNERED_DATABASE) $(FAILING_NETS) flow/eco/unroute.py flow/eco/route.tcl flow/eco/wiring.tcl \
+  flow/eco/wiring.py flow/eco/splice.py flow/eco/corners.py $(BACK_END_LIBRARY) $(FLOW_BLOCK_DIR)/setup.tcl
+TIMING_INPUTS := $(REROUTED_DATABASE) $(ALL_RELEASED) $(PATCH_NETS) $(BASE_FINAL_DATABASE) flow/lib/extract.tcl \
+  flow/eco/timing.tcl flow/eco/compare.py flow/eco/wiring.py constraints/gpc_func.sdc $(BACK_END_LIBRARY) \
+  $(FLOW_BLOCK_DIR)/setup.tcl
 
 $(ECO_FOLDER)/patch_inputs.sha256: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(PATCH_INPUTS),$(TOOLS))
@@ -81,6 +95,10 @@ $(ECO_FOLDER)/route_inputs.sha256: $(PATCHED_DATABASE) FORCE
 	$(call stamp,$(ROUTE_INPUTS),$(TOOLS))
 $(ECO_FOLDER)/repair_inputs.sha256: $(SPLICED_DATABASE) FORCE
 	$(call stamp,$(REPAIR_INPUTS),$(TOOLS))
+$(ECO_FOLDER)/reroute_inputs.sha256: $(CORNERED_DATABASE) FORCE
+	$(call stamp,$(REROUTE_INPUTS),$(TOOLS))
+$(ECO_FOLDER)/timing_inputs.sha256: $(REROUTED_DATABASE) FORCE
+	$(call stamp,$(TIMING_INPUTS),$(TOOLS))
 
 # Endpoints compared by simulation and ABC, cones copied from the variant's netlist
 $(PATCH_FILE): $(ECO_FOLDER)/patch_inputs.sha256
@@ -121,18 +139,57 @@ $(SPLICED_DATABASE): $(ECO_FOLDER)/route_inputs.sha256
 	  $(call TIMED_AS,eco_splice) openroad -python -no_splash -exit flow/eco/splice.py \
 	  > $(ECO_FOLDER)/splice.log
 
-# Corner spacing against held wiring mended on the patch's own wires, threshold swaps from an extraction of the
-# result, and the wiring compared with release 2.0's
-$(ECO_DATABASE): $(ECO_FOLDER)/repair_inputs.sha256
-	ECO_SPLICED_DATABASE=$(SPLICED_DATABASE) ECO_DATABASE=$(CORNERED_DATABASE) ECO_PATCH_NETS=$(PATCH_NETS) \
+# Corner spacing against held wiring mended on the patch's own wires
+$(CORNERED_DATABASE): $(ECO_FOLDER)/repair_inputs.sha256
+	ECO_SPLICED_DATABASE=$(SPLICED_DATABASE) ECO_DATABASE=$@ ECO_PATCH_NETS=$(PATCH_NETS) \
 	  ECO_RELEASED_NETS=$(RELEASED_NETS) STAGE_REPORTS=$(ECO_FOLDER)/corner_reports NUM_CORES=$(NUM_CORES) \
 	  $(call TIMED_AS,eco_corners) openroad -python -no_splash -exit flow/eco/corners.py > $(ECO_FOLDER)/corners.log
-	DATABASE=$(CORNERED_DATABASE) SPEF=$(CORNERED_SPEF) $(call TIMED_AS,eco_extract) openroad -no_init -no_splash \
+$(FAILING_NETS): $(CORNERED_DATABASE)
+
+# Route again for the markers that no patch clears
+# The detailed router checks corner spacing between the nets that it routes, but not against special wiring, so a
+# pair between two nets that different route sessions routed, or between a net and a new cell's M2, can be left. The
+# nets that such markers name lose their wires and are routed again together, with every other net held, in route
+# sessions as above; their wiring is spliced back and the corner step checks and mends it as before. With no such
+# marker the database goes on unchanged. The release 2.0 nets among them count as released.
+$(REROUTED_DATABASE): $(ECO_FOLDER)/reroute_inputs.sha256
+	rm -rf $(REROUTE_PREFIX)* $(ECO_FOLDER)/reroute_reports $(ECO_FOLDER)/reroute_corner_reports $(ALL_RELEASED)
+	if [ ! -s $(FAILING_NETS) ]; then \
+	  cp $(CORNERED_DATABASE) $@; cp $(RELEASED_NETS) $(ALL_RELEASED); \
+	  echo "No failing markers: $(CORNERED_DATABASE) goes on unchanged" > $(ECO_FOLDER)/reroute.log; exit 0; \
+	fi; \
+	ECO_CORNERED_DATABASE=$(CORNERED_DATABASE) ECO_UNROUTED_DATABASE=$(UNROUTED_DATABASE) ECO_REROUTE_NETS=$(FAILING_NETS) \
+	  $(call TIMED_AS,eco_unroute) openroad -python -no_splash -exit flow/eco/unroute.py > $(REROUTE_PREFIX)unroute.log; \
+	for session in 1 2 3; do \
+	  ECO_PATCHED_DATABASE=$(UNROUTED_DATABASE) ECO_PATCH_NETS=$(FAILING_NETS) ECO_ROUTED_DATABASE=$(REROUTE_SCRATCH) \
+	    ECO_RELEASED_NETS=$(REROUTE_RELEASED) ECO_KEPT_WIRING=$(REROUTE_KEPT) ECO_SESSION=$$session \
+	    ECO_SESSION_DATABASE=$(REROUTE_PREFIX)session_$$session.odb STAGE_REPORTS=$(ECO_FOLDER)/reroute_reports \
+	    $(call TIMED_AS,eco_reroute) openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/eco/route.tcl \
+	    > $(REROUTE_PREFIX)route_$$session.log && break; \
+	  grep -q 'held nets released for the next session' $(REROUTE_PREFIX)route_$$session.log && [ $$session -lt 3 ] || exit 1; \
+	done; \
+	ECO_PATCHED_DATABASE=$(UNROUTED_DATABASE) ECO_ROUTED_DATABASE=$(REROUTE_SCRATCH) ECO_PATCH_NETS=$(FAILING_NETS) \
+	  ECO_RELEASED_NETS=$(REROUTE_RELEASED) ECO_KEPT_WIRING=$(REROUTE_KEPT) ECO_SESSION_PREFIX=$(REROUTE_PREFIX)session_ \
+	  ECO_DATABASE=$(RESPLICED_DATABASE) $(call TIMED_AS,eco_resplice) openroad -python -no_splash -exit \
+	  flow/eco/splice.py > $(REROUTE_PREFIX)splice.log; \
+	ECO_SPLICED_DATABASE=$(RESPLICED_DATABASE) ECO_DATABASE=$@ ECO_PATCH_NETS=$(FAILING_NETS) \
+	  ECO_RELEASED_NETS=$(REROUTE_RELEASED) STAGE_REPORTS=$(ECO_FOLDER)/reroute_corner_reports NUM_CORES=$(NUM_CORES) \
+	  $(call TIMED_AS,eco_reroute_corners) openroad -python -no_splash -exit flow/eco/corners.py \
+	  > $(REROUTE_PREFIX)corners.log; \
+	cat $(RELEASED_NETS) $(FAILING_NETS) $(REROUTE_RELEASED) | sort -u | comm -23 - <(sort -u $(PATCH_NETS)) \
+	  > $(ALL_RELEASED); \
+	echo "Routed again: $$(wc -l < $(FAILING_NETS)) nets, $$(wc -l < $(REROUTE_RELEASED)) held nets released" \
+	  > $(ECO_FOLDER)/reroute.log
+$(ALL_RELEASED): $(REROUTED_DATABASE)
+
+# Threshold swaps from an extraction of the result, and the wiring compared with release 2.0's
+$(ECO_DATABASE): $(ECO_FOLDER)/timing_inputs.sha256
+	DATABASE=$(REROUTED_DATABASE) SPEF=$(REROUTED_SPEF) $(call TIMED_AS,eco_extract) openroad -no_init -no_splash \
 	  -threads $(NUM_CORES) -exit flow/lib/extract.tcl > $(ECO_FOLDER)/extract.log
-	ECO_SPLICED_DATABASE=$(CORNERED_DATABASE) ECO_SPLICED_SPEF=$(CORNERED_SPEF) ECO_SDC=constraints/gpc_func.sdc \
+	ECO_SPLICED_DATABASE=$(REROUTED_DATABASE) ECO_SPLICED_SPEF=$(REROUTED_SPEF) ECO_SDC=constraints/gpc_func.sdc \
 	  ECO_DATABASE=$@ STAGE_REPORTS=$(ECO_FOLDER)/reports $(call TIMED_AS,eco_timing) openroad -no_init -no_splash \
 	  -threads $(NUM_CORES) -exit flow/eco/timing.tcl > $(ECO_FOLDER)/timing.log
 	ECO_START_DATABASE=$(BASE_FINAL_DATABASE) ECO_DATABASE=$@ ECO_PATCH_NETS=$(PATCH_NETS) \
-	  ECO_RELEASED_NETS=$(RELEASED_NETS) STAGE_REPORTS=$(ECO_FOLDER)/reports $(call TIMED_AS,eco_compare) openroad -python -no_splash -exit \
+	  ECO_RELEASED_NETS=$(ALL_RELEASED) STAGE_REPORTS=$(ECO_FOLDER)/reports $(call TIMED_AS,eco_compare) openroad -python -no_splash -exit \
 	  flow/eco/compare.py > $(ECO_FOLDER)/compare.log || { rm -f $@; exit 1; }
 endif
