@@ -26,9 +26,10 @@ The netlist change
 ------------------
 
 The variant's database is made from release 2.0's final database by the
-stage in flow/make/stall.mk, four steps that each rerun only when their
-inputs' content changes: the patch, its cells placed, its nets routed, and the
-routed result repaired.
+stage in flow/make/stall.mk, six steps that each rerun only when their
+inputs' content changes: the patch, its cells placed, its nets routed, the
+corner pairs mended, the nets of any pair left routed again, and the timing
+repair with the comparison against release 2.0.
 
 ============================ ==================================================
 step                         does
@@ -55,7 +56,10 @@ flow/eco/apply.tcl           adds the patch to release 2.0's database with
                              repairs the patch's own nets on pessimistic
                              wires; a new cell starts at the centre of the
                              placed cells it connects to, and a port's pin
-                             counts only for a cell that sees no placed cell
+                             counts only for a cell that sees no placed cell;
+                             a new cell's own M2 must clear held M2 by the
+                             layer's spacing, and by its corner spacing where
+                             the two lie diagonally
 flow/eco/route.tcl,          routes the patch nets in a scratch copy in which
 splice.py                    every other net is held as special wiring, and
                              copies the new wiring back; a session that leaves
@@ -68,14 +72,26 @@ flow/eco/corners.py          checks the patch and released nets' wiring
                              with the router's checker in boxes and mends the
                              corner spacing pairs against held line ends that
                              the router does not see, by extending the patch
-                             wire's end; the markers that it cannot clear
+                             wire's end; the markers that it cannot clear,
+                             and corner pairs between a cell and held wiring,
                              are listed (build/gpc_stall/eco/corner_reports)
-                             for the sign-off routing and DRC checks
+                             with the routed nets that they name
+flow/eco/unroute.py,         takes the wires off the nets so listed and routes
+route.tcl, splice.py,        them again together, as the route step does,
+corners.py                   every other net held, so that each pair's two
+                             nets are routed as regular wiring that the router
+                             checks against each other; the corner step then
+                             checks and mends them again, and what it still
+                             lists is left for the sign-off routing and DRC
+                             checks. With nothing listed the step copies the
+                             database unchanged
 flow/eco/timing.tcl          swaps cells on paths under 5 ps of setup slack,
                              and drivers of pins over 310 ps of slew, to a
                              faster threshold flavour of the same footprint,
                              timed on an extraction of the routed patch
-flow/eco/compare.py          checks that no other net's wiring changed
+flow/eco/compare.py          checks that no other net's wiring changed than
+                             the patch nets and the release 2.0 nets that a
+                             route released or routed again
 ============================ ==================================================
 
 ``make stall-finish``, ``stall-gds``, ``stall-views``, ``stall-handoff`` and
