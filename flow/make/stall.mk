@@ -62,7 +62,8 @@ SESSION_PREFIX := $(ECO_FOLDER)/route_session_
 SPLICED_DATABASE := $(ECO_FOLDER)/$(BLOCK)_spliced.odb
 CORNERED_DATABASE := $(ECO_FOLDER)/$(BLOCK)_corners.odb
 FAILING_NETS := $(ECO_FOLDER)/corner_reports/failing_nets.txt
-REROUTE_PREFIX := $(ECO_FOLDER)/reroute_
+REROUTE_FOLDER := $(ECO_FOLDER)/reroute
+REROUTE_PREFIX := $(REROUTE_FOLDER)/
 UNROUTED_DATABASE := $(REROUTE_PREFIX)unrouted.odb
 REROUTE_RELEASED := $(REROUTE_PREFIX)released_nets.txt
 REROUTE_KEPT := $(REROUTE_PREFIX)kept_wiring.txt
@@ -153,7 +154,8 @@ $(FAILING_NETS): $(CORNERED_DATABASE)
 # sessions as above; their wiring is spliced back and the corner step checks and mends it as before. With no such
 # marker the database goes on unchanged. The release 2.0 nets among them count as released.
 $(REROUTED_DATABASE): $(ECO_FOLDER)/reroute_inputs.sha256
-	rm -rf $(REROUTE_PREFIX)* $(ECO_FOLDER)/reroute_reports $(ECO_FOLDER)/reroute_corner_reports $(ALL_RELEASED)
+	rm -rf $(REROUTE_FOLDER) $(ALL_RELEASED)
+	mkdir -p $(REROUTE_FOLDER)
 	if [ ! -s $(FAILING_NETS) ]; then \
 	  cp $(CORNERED_DATABASE) $@; cp $(RELEASED_NETS) $(ALL_RELEASED); \
 	  echo "No failing markers: $(CORNERED_DATABASE) goes on unchanged" > $(ECO_FOLDER)/reroute.log; exit 0; \
@@ -163,7 +165,7 @@ $(REROUTED_DATABASE): $(ECO_FOLDER)/reroute_inputs.sha256
 	for session in 1 2 3; do \
 	  ECO_PATCHED_DATABASE=$(UNROUTED_DATABASE) ECO_PATCH_NETS=$(FAILING_NETS) ECO_ROUTED_DATABASE=$(REROUTE_SCRATCH) \
 	    ECO_RELEASED_NETS=$(REROUTE_RELEASED) ECO_KEPT_WIRING=$(REROUTE_KEPT) ECO_SESSION=$$session \
-	    ECO_SESSION_DATABASE=$(REROUTE_PREFIX)session_$$session.odb STAGE_REPORTS=$(ECO_FOLDER)/reroute_reports \
+	    ECO_SESSION_DATABASE=$(REROUTE_PREFIX)session_$$session.odb STAGE_REPORTS=$(REROUTE_PREFIX)route_reports \
 	    $(call TIMED_AS,eco_reroute) openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/eco/route.tcl \
 	    > $(REROUTE_PREFIX)route_$$session.log && break; \
 	  grep -q 'held nets released for the next session' $(REROUTE_PREFIX)route_$$session.log && [ $$session -lt 3 ] || exit 1; \
@@ -173,7 +175,7 @@ $(REROUTED_DATABASE): $(ECO_FOLDER)/reroute_inputs.sha256
 	  ECO_DATABASE=$(RESPLICED_DATABASE) $(call TIMED_AS,eco_resplice) openroad -python -no_splash -exit \
 	  flow/eco/splice.py > $(REROUTE_PREFIX)splice.log; \
 	ECO_SPLICED_DATABASE=$(RESPLICED_DATABASE) ECO_DATABASE=$@ ECO_PATCH_NETS=$(FAILING_NETS) \
-	  ECO_RELEASED_NETS=$(REROUTE_RELEASED) STAGE_REPORTS=$(ECO_FOLDER)/reroute_corner_reports NUM_CORES=$(NUM_CORES) \
+	  ECO_RELEASED_NETS=$(REROUTE_RELEASED) STAGE_REPORTS=$(REROUTE_PREFIX)corner_reports NUM_CORES=$(NUM_CORES) \
 	  $(call TIMED_AS,eco_reroute_corners) openroad -python -no_splash -exit flow/eco/corners.py \
 	  > $(REROUTE_PREFIX)corners.log; \
 	cat $(RELEASED_NETS) $(FAILING_NETS) $(REROUTE_RELEASED) | sort -u | comm -23 - <(sort -u $(PATCH_NETS)) \
