@@ -29,30 +29,28 @@ sdc = ["constraints/gpc_shift.sdc"]
 [frozen]
 start = "build/gpc/final/gpc_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# The exceptions are the 184 cells of the old cones that the patch left without a load, the register
+# The exceptions are the cells of the old cones that the patch left without a load, the register
 # decode_address_q[31] that the variant merged with a partner (build/gpc_stall/eco/reports/removed_cells.txt), and
-# the 7 registers whose names take the variant's cell type (renamed_cells.txt there), under their release 2.0
-# names; a bracketed index is matched by wildcards, and fill is not counted as placement
+# the registers whose names take the variant's cell type (renamed_cells.txt there), under their release 2.0 names;
+# a bracketed index is matched by wildcards, and fill is not counted as placement
+# 154 removed and 7 renamed cells, written by eco/frozen_except.py from the ECO build's reports
 except = ["_093722_", "_093725_", "_093727_", "_093732_", "_093734_", "_093736_", "_093739_", "_093741_", "_093752_",
           "_099340_", "_099460_", "_100098_", "_100102_", "_100279_", "_093052_", "_093043_", "_093010_", "_100110_",
           "_093064_", "_093061_", "_093069_", "_093067_", "_093072_", "_093070_", "_093075_", "_093078_", "_093082_",
           "_093084_", "_093003_", "_093687_", "_093691_", "_093695_", "_093699_", "_093703_", "_093707_", "_093711_",
-          "_100280_", "_100287_", "_093158_", "_100319_", "place4933", "place4953", "_098661_", "_098756_",
-          "_100291_", "_093713_", "_093721_", "_093723_", "_093724_", "_093726_", "_093730_", "_093731_", "_093733_",
-          "place5542", "_093735_", "place5604", "_093738_", "_093737_", "_093740_", "_093749_", "_093751_",
-          "_099459_", "_100091_", "_100097_", "_093002_", "_100278_", "_093042_", "_093009_", "_100109_", "_093063_",
-          "_093060_", "_093068_", "_093066_", "_093071_", "_093074_", "_093077_", "_093081_", "_093083_", "_092963_",
-          "_092971_", "_093686_", "_093690_", "_093694_", "_093698_", "_093702_", "_093706_", "_093710_", "_100286_",
-          "_093157_", "_100319__17", "_093049_", "_093062_", "_098639_", "_098660_", "_098745_", "_098755_",
-          "_100290_", "place5543", "place5605", "_093729_", "_093728_", "place5887", "_093748_", "_093750_",
-          "_099458_", "_100096_", "_093720_", "_093038_", "_093041_", "_093008_", "_100105_", "_100108_", "_093051_",
-          "_093053_", "_093059_", "_093065_", "_093073_", "_093076_", "_093080_", "_093040_", "_092970_", "place5888",
-          "_093048_", "_098638_", "_098653_", "_098659_", "_098723_", "_098744_", "_098754_", "_093719_", "place5541",
-          "_100092_", "_100093_", "_100094_", "_100095_", "_093023_", "_093007_", "_100107_", "_093050_", "_093058_",
-          "_093047_", "_093039_", "_093683_", "_093046_", "_098637_", "_098646_", "_098722_", "_098737_", "_098743_",
-          "_093022_", "_100106_", "_093055_", "_093057_", "_093680_", "_093682_", "_093037_", "_098636_", "_098642_",
-          "_098645_", "_098718_", "_098721_", "_098730_", "_098736_", "_093056_", "_093681_", "_093029_", "_093036_",
-          "_098640_", "_098641_", "_098726_", "_098732_", "_093028_", "_093035_", "_098724_", "_098725_", "_098731_",
+          "_100280_", "_100287_", "_093158_", "_100319_", "place4933", "place4953", "_100291_", "_093713_",
+          "_093721_", "_093723_", "_093724_", "_093726_", "_093730_", "_093731_", "_093733_", "place5542",
+          "_093735_", "place5604", "_093738_", "_093737_", "_093740_", "_093749_", "_093751_", "_099459_",
+          "_100091_", "_100097_", "_093002_", "_100278_", "_093042_", "_093009_", "_100109_", "_093063_", "_093060_",
+          "_093068_", "_093066_", "_093071_", "_093074_", "_093077_", "_093081_", "_093083_", "_092963_", "_092971_",
+          "_093686_", "_093690_", "_093694_", "_093698_", "_093702_", "_093706_", "_093710_", "_100286_", "_093157_",
+          "_100319__17", "_093049_", "_093062_", "_100290_", "place5543", "place5605", "_093729_", "_093728_",
+          "place5887", "_093748_", "_093750_", "_099458_", "_100096_", "_093720_", "_093038_", "_093041_",
+          "_093008_", "_100105_", "_100108_", "_093051_", "_093053_", "_093059_", "_093065_", "_093073_", "_093076_",
+          "_093080_", "_093040_", "_092970_", "place5888", "_093048_", "_093719_", "place5541", "_100092_",
+          "_100093_", "_100094_", "_100095_", "_093023_", "_093007_", "_100107_", "_093050_", "_093058_", "_093047_",
+          "_093039_", "_093683_", "_093046_", "_093022_", "_100106_", "_093055_", "_093057_", "_093680_", "_093682_",
+          "_093037_", "_093056_", "_093681_", "_093029_", "_093036_", "_093028_", "_093035_",
           "u_scheduler.decode_address_q*31*$_DFF_P_", "place4952", "_093079_", "_093001_", "_093045_", "_093000_",
           "_093044_", "_092999_", "_092958_", "u_scheduler.group_q*18*$_SDFFE_PP0P_",
           "u_scheduler.group_q*19*$_SDFFE_PP0P_", "u_scheduler.group_q*20*$_SDFFE_PP0P_",
