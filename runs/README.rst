@@ -203,3 +203,13 @@ not traced).
      - 0 router markers after three sessions (57 minutes); 5,099 nets rerouted, none outside the patch list and the 55 released nets; signoff lvs and drc pass; corner spacing 1 M2, 2 M3
      - 2,851 cells added (7 renamed), 192 removed
      - :doc:`eco_stall`
+   * - ECO 1, eighth build (make signoff)
+     - make signoff started at 38c83f3, ECO stage scripts 6bb8085, signoff run of the variant again from 0227347
+     - release 2.0 rebuilt byte for byte (SIGNOFF PASS gpc); new cells clear held M2 by corner spacing; nets of the four corner pairs left routed again together; whole signoff runs (variant: see the record)
+     - +6.7 (signoff, extracted)
+     - 0
+     - +3.1 (FF, signoff, extracted)
+     - 0
+     - 0 router markers after five sessions (64 minutes) and the route again of 7 nets; 4,834 nets rerouted, none outside the patch list and the 49 released; signoff routing and drc find no marker
+     - 2,737 cells added (7 renamed), 161 removed
+     - :doc:`eco_stall`

@@ -9,14 +9,123 @@ flow/make/stall.mk turns the difference into a scripted stage on release
 2.0's final database (build/gpc/final/gpc_final.odb, SHA-256 352df2749026304c,
 rebuilt by ``make signoff-build`` from commit 7737cf8 on this machine).
 
-The stage has been built seven times on that database. This record is of the
-seventh build, made by
+The stage has been built eight times on that database. The eighth build is
+the current one: ``make signoff`` from an empty build folder on this machine
+rebuilt release 2.0 and the ECO stage to their views and ran both levels'
+signoff runs beside their own checks (Eighth build, below). The sections
+after it (The patch to Timing and checks after extraction) describe the
+stage's steps with the figures of the seventh build, made by
 ``make VARIANT=stall BUILD=build/gpc_stall NUM_CORES=8 build/gpc_stall/eco/gpc_eco.odb``
-after ``make stall-source``, from the patch and scripts of commit 41ea8f3,
-with no step run by hand. The earlier builds, and what each of them found
-once routed and extracted, are under Earlier builds. Release 2.0's final
-database was rebuilt on this machine for the sixth build and came out byte
-for byte as before (Earlier builds, Sixth build).
+from commit 41ea8f3; the eighth build's own figures are in its section. The
+earlier builds, and what each of them found once routed and extracted, are
+under Earlier builds.
+
+Eighth build
+============
+
+``make signoff`` (8 threads a stage, 6 cores a signoff run) was started at
+commit 38c83f3 in the main checkout, with build/ linked to an empty folder.
+The top-level make read its makefiles then; the ECO stage's make, which
+starts once release 2.0's views are written, read those of commit 6bb8085,
+which changed the stage's apply and corner steps and added the route again
+of unmended corner pairs (eco/README.rst). No file that a release 2.0 stage
+reads changed between the two commits, and release 2.0's final database came
+out with SHA-256 352df2749026304c, byte for byte the signed-off one.
+
+=============================== ========== ===========
+stage                           time (s)   peak (GB)
+=============================== ========== ===========
+release 2.0, synthesis to views 7,972      42.3
+variant synthesis               118        0.5
+netlist dumps and patch         223        2.6
+release 2.0's leaf slack        58         2.7
+apply (place, stitch, repair)   682        7.0
+route, five sessions            3,838      33.1
+splice                          33         1.6
+corner repair                   1,091      12.9
+route again, 7 nets             247        6.8
+extraction, swaps, compare      251        4.9
+finish, GDS, SPEF, views        625        2.2
+=============================== ========== ===========
+
+Release 2.0 took 2 h 13 min to its views and the ECO stage 1 h 59 min to
+the variant's (14:43 to 18:56); the two signoff runs then ran side by side.
+
+**Patch.** ABC decided both syndrome_1_q cones this time, so 48 endpoints
+changed (50 in the seventh build), 2,526 cells were copied (2,640) and 154
+release 2.0 cells were removed, the merged register among them (185). Whether ABC
+decides those two cones within its 60 s depends on the machine's speed and
+load, so the patch, and with it the list of removed cells that the
+sign-off configuration's ``[frozen] except`` must name, is not the same on
+every machine. The list is now written from the build's reports by
+eco/frozen_except.py; the first signoff run of this build failed frozen on
+the seventh build's list (31 names that match no change), and
+``signoff run --only frozen`` passed (6 of 6) once it was written again.
+
+**Apply.** 2,730 cells placed; the corner spacing test kept the new
+flip-flop lane_differs_q[5] off the site beside a held M2 line end where the
+seventh build had put it ("within corner spacing of the cell's own M2", in
+legalization round 4).
+
+**Route.** Five sessions: 4,637 nets to route with 65 markers left, then
+144 (38 held nets released) with 3, 16 (43) with 5, 12 (46) with 2, and 5
+with none; 2,107, 966, 373, 247 and 145 s, 33.1 GB at most.
+
+**Corner repair.** 752 markers on patch and released nets, 629 mended by
+620 patches on 542 nets, 123 left of which 119 at seams; four M3 corner
+pairs that no extension clears, between _002540_ and _016294_ (the seventh
+build's pair), eco_net_1374 and net7827, and eco_net_1699 and eco_net_1698
+against net7717.
+
+**Route again.** The seven nets of those pairs lost their wires and were
+routed together in one session (171 s, no marker). The corner step on them
+found 6 markers against held wiring (3 M2, 3 M3) and mended all six with
+6 patches on 3 nets; none is left.
+
+**Timing and compare.** Extracted, setup read -1.9 ps at SS; 20 setup
+swaps and 1 slew swap gave +6.7 ps at SS, hold +3.0 ps at FF. 4,834 nets
+rerouted (4,790 on the patch list, 49 released or routed again), none
+outside; 2,737 cells added (7 renamed registers counted), 161 removed, none
+moved, 21 swapped to a faster flavour of the same size.
+
+**Signoff runs.** ``make signoff`` ended with its two whole signoff runs
+(``--record``, 6 cores each, side by side, 44 and 47 minutes)::
+
+    SIGNOFF PASS gpc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL gpc_stall (not signed off): 26 passed; failed: frozen, routing; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+For ``gpc_stall``, setup read +6.7 ps at SS and hold +3.1 ps at FF (36 of
+36 slack items), and lock, size, structure, bench (15 of 15), design,
+coverage, crossings, lvs, placement, gatesim (24 of 24), grid, parasitics,
+electrical, corners, macros, power, rtl, exceptions, clocks, constrained,
+sdc, drc, mutants (the survivors of :doc:`mutant_survivors`), ir and goals
+(cells_added 2,737, stall frame 2,099 cycles) passed. routing found no
+marker and failed only on the two corner spacing rows of signoff/pending
+("nothing fails under the pending row: remove the row"). frozen failed on
+the seventh build's exception list (31 names that match no change). equiv
+left 16 syndrome registers undecided (the 'tool:' row); ``make
+equiv-points`` proved all 16 with ABC's ``&cec``.
+
+The variant's own checks in that level were stopped: a make of the
+hand-off started beside it, and the own checks' make, both ran the route
+again step once more, because that step cleared its files by a prefix that
+also matched its own input stamp. Both were stopped within two minutes,
+before either wrote the step's database (the timing step's stamp, which
+hashes it, came out the same); the stamp and the released-net list were
+written again by hand from their inputs, the list coming out as the timing
+step's stamp had hashed it, and the step now keeps its files in a
+folder of its own (commit be1e144). The own checks were then run alone
+(``make VARIANT=stall BUILD=build/gpc_stall own-checks``) and all passed:
+reset, scan (16 chains), insertion delay, SLVT share, hold at the SRAM
+inputs and in shift, and bank-to-engine (worst cycle 3, +124.5 ps).
+
+With the frozen list written again by eco/frozen_except.py and the two
+routing rows removed, ``signoff run --only frozen`` passed (6 of 6), and the
+whole signoff run of the level (``make VARIANT=stall BUILD=build/gpc_stall
+SIGNOFF_CORES=10 signoff-level`` from commit 0227347, beside its own
+checks) gave::
+
+    SIGNOFF OPEN gpc_stall (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
 
 The patch
 =========

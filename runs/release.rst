@@ -5,56 +5,49 @@ Releases
 Release 2.1
 ===========
 
-Release 2.1 is release 2.0 with the stall stop patched in as a functional
-ECO (:doc:`eco_stall`). **It is not signed off and not released.** The
-fifth build of its ECO stage, from the patch of commit 573a92e and the
-scripts of commit dc4cd17 (its last steps run by hand once the corner repair
-had stopped), was judged by the whole signoff run of level ``gpc_stall``
-(``make stall-signoff-level``, from the main checkout at commit dc4cd17 with
-the records of this build uncommitted)::
+Release 2.1 is release 2.0 with the stall stop and the two port mends
+patched in as a functional ECO (:doc:`eco_stall`). **It is not signed off
+and not released**: equiv stays open on its 'tool:' row. The eighth build of
+its ECO stage was made by ``make signoff`` from an empty build folder
+(:doc:`eco_stall`, Eighth build), on release 2.0's final database rebuilt in
+the same run (SHA-256 352df2749026304c, as signed off). Its last whole
+signoff run of level ``gpc_stall`` (``make VARIANT=stall
+BUILD=build/gpc_stall SIGNOFF_CORES=10 signoff-level`` from commit 0227347)
+gave::
 
-    SIGNOFF FAIL gpc_stall (not signed off): 26 passed; failed: routing; open: equiv, drc; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN gpc_stall (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
 
-with the misses listed in signoff/pending. ``signoff run --release`` admits
-nothing open, so it was not run for the variant. On release 2.0's database
-as rebuilt from commit 7737cf8 (SHA-256 352df2749026304c),
-``signoff run signoff/gpc.toml -j 5 --release`` from commit 6227507 gave::
-
-    SIGNOFF PASS gpc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-The current build of release 2.1 is the seventh (:doc:`eco_stall`), whose
-whole signoff run gave ``SIGNOFF FAIL gpc_stall (not signed off): 26 passed;
-failed: routing, drc; open: equiv``. Its hand-off has not been written; the
-one below is the fifth build's and does not match the current patch.
+``signoff run --release`` admits nothing open, so it was not run for the
+variant.
 
 Hand-off
 --------
 
-``make stall-handoff stall-handoff-check`` wrote build/gpc_stall/handoff/ from
-the fifth build, at commit dc4cd17 with this record uncommitted (the manifest
-says dirty), and its read-back passed. The manifest, with the first 16 digits
-of each SHA-256::
+``make VARIANT=stall BUILD=build/gpc_stall handoff handoff-check`` wrote
+build/gpc_stall/handoff/ from the eighth build at commit 0227347 (clean), and
+its read-back passed. The manifest, with the first 16 digits of each
+SHA-256::
 
     file                           bytes  sha256
-    gpc.gds                    182191292  b618cf3b9a4f32cf
-    gpc.lef                        54845  730514361856766a
-    gpc.v                       12410291  e21fbcca1c3c7ab7
-    gpc_func.sdc                  143030  f240a545cc31cf05
-    gpc_shift.sdc                 157307  c332b8dfe823bd8c
-    gpc_SS.lib                    252607  9ef7535ee922c2db
-    gpc_SS.spef                172736241  4ba40e6da72289ad
-    gpc_TT.lib                    252576  dbb1f4e272d59853
-    gpc_TT.spef                172736241  4ba40e6da72289ad
-    gpc_FF.lib                    252309  62f283c2a434ae7b
-    gpc_FF.spef                172736241  4ba40e6da72289ad
-    bank_to_engine.txt              5451  66dcb5ea7a2f50f1
+    gpc.gds                     182701442  003d028cec8fa58a
+    gpc.lef                         54845  730514361856766a
+    gpc.v                        12427736  900b492656afdc00
+    gpc_func.sdc                   142366  6cfe25cc04eb539b
+    gpc_shift.sdc                  150003  47a387cc2be26af6
+    gpc_SS.lib                     252592  1cce8055f2abb91a
+    gpc_SS.spef                 173403651  8c766555d7c0de3d
+    gpc_TT.lib                     252571  4d77df661c64340f
+    gpc_TT.spef                 173403651  8c766555d7c0de3d
+    gpc_FF.lib                     252307  44e5ed95fe537b6d
+    gpc_FF.spef                 173403651  8c766555d7c0de3d
+    bank_to_engine.txt               5428  c0e4a70ee9ab6562
 
-The final database has SHA-256 bf56f85540c3a05d... The LEF is byte for byte
+The final database has SHA-256 1f9bfe94bcbd2341... The LEF is byte for byte
 release 2.0's, since the ECO keeps the outline, the pins and the
-obstructions. The read-back's own timing at SS reads setup +7.3 ps and hold
-+18.4 ps with the variant's SPEF. The bank-to-engine report's worst cycle is
-4 at +135.7 ps (release 2.0: +137.1 ps). This hand-off is of a block that is
-not signed off, and it is not a release.
+obstructions. The read-back's own timing at SS reads setup +6.7 ps and hold
++20.2 ps with the variant's SPEF. The bank-to-engine report's worst cycle is
+3 at +124.5 ps (release 2.0: cycle 4 at +137.1 ps). This hand-off is of a
+block that is not signed off, and it is not a release.
 
 Release 2.0
 ===========
@@ -65,6 +58,12 @@ of commit 9bad6b6. **It is signed off**: the clone's whole signoff run
 gave::
 
     SIGNOFF PASS gpc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``make signoff`` from an empty build folder in the main checkout (started at
+commit 38c83f3, :doc:`eco_stall`, Eighth build) rebuilt it byte for byte
+(final database SHA-256 352df2749026304c) and its whole signoff run gave::
+
+    SIGNOFF PASS gpc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 and ``signoff run signoff/gpc.toml -j 4 --release`` from the main checkout
 at commit 9bad6b6, on the same build, gave::

@@ -94,70 +94,73 @@ abort_config, two model tests, and the four-state reset simulation, which
 checks the three handshakes at 0 after edge 2), and they reach the layout
 through the same ECO on release 2.0's final database.
 
-**Release 2.1 is not signed off.** The seventh build of the ECO stage
-(runs/eco_stall.rst) was made by make alone from commit 41ea8f3 on release
-2.0's final database (rebuilt on this machine, byte for byte the same):
-2,851 cells added, 192 removed and 7 registers renamed, no release 2.0 cell
-moved and 10 swapped to a faster threshold flavour of the same size, 5,099
-nets rerouted against a patch list of 5,051 and 55 held nets released for
-the route, none outside those. The route took three sessions (57 minutes,
-33.2 GB), and the corner repair mended 678 of the 800 markers on patch nets
-and listed 2 M3 corner pairs that it could not clear. The whole signoff run
-of level `gpc_stall` on it (`make VARIANT=stall BUILD=build/gpc_stall
-signoff-level` from commit 8412ad3, records uncommitted) gave:
+**Release 2.1 is not signed off**: signoff's equiv leaves 16 engine
+syndrome registers undecided (a 'tool:' row in signoff/pending), and every
+other check passes. The eighth build of the ECO stage was made by
+`make signoff` from an empty build folder, which rebuilt release 2.0 byte
+for byte (final database SHA-256 352df2749026304c) and then the ECO on it
+(runs/eco_stall.rst, Eighth build): 2,737 cells added, 161 removed (7 of
+them renamed registers), no release 2.0 cell moved and 21 swapped to a
+faster threshold flavour of the same size, 4,834 nets rerouted against a
+patch list of 4,790 and 49 release 2.0 nets released or routed again, none
+outside those. The corner repair mended 629 of 752 markers and left four M3
+corner pairs, whose seven nets the stage routed again together (no router
+marker; the 6 corner markers against held wiring that this left were all
+mended). In that run release 2.0 gave `SIGNOFF PASS gpc: 28 passed` and
+release 2.1 failed only on its frozen exception list, written for the
+seventh build, and on the two corner spacing rows of signoff/pending, under
+which nothing failed any more (routing found no marker). With the list
+written again from this build's reports (eco/frozen_except.py) and the rows
+removed, the whole signoff run of level `gpc_stall` (`make VARIANT=stall
+BUILD=build/gpc_stall SIGNOFF_CORES=10 signoff-level` from commit 0227347)
+gave:
 
-    SIGNOFF FAIL gpc_stall (not signed off): 26 passed; failed: routing, drc; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN gpc_stall (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
 
-Setup (+5.1 ps at SS), hold (+3.0 ps at FF), electrical (port buffers
-included), rtl, frozen, lvs, placement, gatesim, bench, coverage, mutants
-and the goals pass, and every own check passes (runs/eco_stall.rst, Timing
-and checks after extraction). These miss:
-
-- routing, corner spacing: 2 M3 pairs between release 2.0 nets that the
-  route released and rerouted, which the corner repair could not clear, and
-  1 M2 pair beside a new flip-flop that its checker did not report;
-- drc and routing also read failed because the pending list still held the
-  fifth build's rows, under which nothing fails now; signoff/pending now
-  lists only what fails;
-- equiv: 14 syndrome registers undecided, a 'tool:' row; the own check
-  flow/check/equiv_points.py proves all 14 with ABC and passes.
+The own check flow/check/equiv_points.py proves each of the 16 undecided
+registers equal with ABC's `&cec` and stands in for the open row; every own
+check passes. The hand-off of this build (`make VARIANT=stall
+BUILD=build/gpc_stall handoff handoff-check`) is in runs/release.rst; it is
+not a release.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench against the model | bit-exact | 15 of 15 bench items, gatesim 24 of 24 | whole signoff run of `gpc_stall`, seventh build |
+| bench against the model | bit-exact | 15 of 15 bench items, gatesim 24 of 24 | whole signoff run of `gpc_stall`, eighth build |
 | stalled frame | goal 2,098 to 2,100 cycles | 2,099 cycles | same run |
 | four-pass frame | 3,950 cycles | 3,154 cycles | same run |
-| cells added | goal at most 2,975 (from the patch's 2,705) | 2,851 (7 renamed registers counted) | same run, goals |
+| cells added | goal at most 2,975 (from the patch's 2,705) | 2,737 (7 renamed registers counted) | same run, goals |
 | synthesized size | at most 75,000 logic cells (1.5 x 50,000) | 69,370 synthesized (passes) | same run, size |
-| clock at SS | 893 ps | setup +5.1 ps at SS, hold +3.0 ps at FF, 36 of 36 slack items | same run |
+| clock at SS | 893 ps | setup +6.7 ps at SS, hold +3.1 ps at FF, 36 of 36 slack items | same run |
 | layout | no short, no open | lvs passes | same run |
-| routing, DRC | LEF rules and the deck | fail: 3 corner spacing pairs (routing); the deck's windows clean | same run |
-| scan | 16 balanced, non-inverting chains | 16 chains of 1,281; 24 of 32 new flip-flops across leaf nets | own checks, runs/eco_stall.rst |
+| routing, DRC | LEF rules and the deck | routing passes (no marker), the deck's windows clean | same run |
+| IR drop, power | 2% per rail; recorded | ir passes; 79.10 mW at TT | same run |
+| equivalence | RTL to final netlist | open: 16 registers undecided ('tool:'); own check proves 16 of 16 | same run, equiv points |
+| scan | 16 balanced, non-inverting chains | 16 chains of 1,281 flip-flops shift a 1,297-bit pattern | own checks, eighth build |
 
-Open for release 2.1: the three corner spacing pairs; `signoff run
---release` of the variant; the hand-off of this build (runs/release.rst
-gives the fifth build's); and the single clean `make signoff` of both
-levels on one commit with its stage table, so neither release has a
-sign-off run that includes the ECO (doc/design_review.rst, E2). A
-top-level `make signoff` in a kept build folder reruns release 2.0's
-extraction and late repair when the checkout is newer than the build,
-since the routed SPEF's rule depends on flow/lib/extract.tcl by date (a
-written weakness; a clean build is not affected).
+Open for release 2.1: equiv's 'tool:' row. The ECO's patch depends on the
+machine: ABC proves or leaves undecided two syndrome cones within its 60 s,
+so the cells that the stage removes, and the frozen exceptions that signoff
+needs, differ between builds (185 removed in the seventh build, 154 in the
+eighth); eco/frozen_except.py writes the list from a build's reports.
 
 ## Rebuilding the block
 
     make signoff
 
-from a clean checkout rebuilds every stage to GDS and views, then runs `signoff
-run signoff/gpc.toml --record` (runs/signoff.csv) and, beside it, the own
-checks, and fails if either fails. Then `make handoff handoff-check
-closure-reports unit-picture` writes the hand-off and the records' reports.
-On this machine (15 cores, 47 GB), in the sign-off run, the stages took 184
-minutes up to the views, not counting the 8 minutes that the detailed route
-was held; the detailed route (61 minutes) and the ECO (57) are most of it.
-The signoff run took 72 minutes (peak 12.3 GB) beside a release run, and 56
-when alone in the second closure run; the own checks take 33 to 44 minutes
-beside it. The detailed route peaks at 38 GB and the ECO's incremental route
+from a clean checkout rebuilds release 2.0's stages to GDS and views, then
+release 2.1's ECO stage on them and its views, then runs `signoff run --record`
+of both levels (signoff/gpc.toml and signoff/gpc_stall.toml, runs/signoff.csv)
+side by side, each beside its own checks, and fails if any fails. Then `make
+handoff handoff-check closure-reports unit-picture` (and the same with
+`VARIANT=stall BUILD=build/gpc_stall` for release 2.1) writes the hand-off and
+the records' reports. Every stage reruns only when its inputs' content
+changes. On this machine (15 cores, 47 GB), release 2.0's stages took 133
+minutes to the views and the ECO stage 119 more in the eighth build's
+`make signoff` (runs/eco_stall.rst, Eighth build), and the two signoff runs
+side by side 47 minutes; the detailed route (49 minutes), release 2.0's late
+repair (38) and the ECO's route (64) are most of it. In release 2.0's
+sign-off run on an earlier machine of this kind the stages took 184 minutes to the views
+and its signoff run 72 beside a release run. The detailed route peaks at 38 GB and the ECO's incremental route
 at 42 GB, so nothing else that is large may share the machine with them.
 
 ## Layout of the repository
@@ -270,12 +273,12 @@ Open, and weaknesses written down in the records:
   defines (runs/mutant_survivors.rst), so they stay listed survivors.
 - The placer put the group buffers beside the banks, not at the centre that
   the architecture describes (doc/spec.rst, Floorplan).
-- Release 2.1 is not signed off: its open items are under Release 2.1
+- Release 2.1 is not signed off: its open item is under Release 2.1
   above and in signoff/pending, and its record is runs/eco_stall.rst.
 
 Release 2.0's figures come from the sign-off run: commit 6902831 for every
 stage and 9bad6b6 for the signoff run (RTL of commit 2a78497), and from the
-commits named in each record in runs/. Release 2.1's come from the seventh build of its ECO stage (patch and
-scripts of commit 41ea8f3, by make) and the whole signoff run and own checks
-on it (runs/eco_stall.rst), from the main checkout at commit 8412ad3 with
-the records uncommitted; they are committed in the commit that follows it.
+commits named in each record in runs/. Release 2.1's come from the eighth build of its ECO stage, made by `make signoff`
+started at commit 38c83f3 (its ECO stage with the scripts of commit 6bb8085), and from the whole signoff run and own
+checks on it from commit 0227347 (runs/eco_stall.rst, Eighth build); they are committed in the commit that follows
+it.
