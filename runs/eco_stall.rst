@@ -127,6 +127,17 @@ checks) gave::
 
     SIGNOFF OPEN gpc_stall (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
 
+Its own checks all passed. ``make equiv-points``, run by the level after
+the signoff run with a CI run beside it, failed: ABC's ``&cec`` did not
+decide syndrome_1_q[5] alone within the 60 s that the check took over from
+the patch step. Run again alone at 4 cores it failed the same way on
+syndrome_1_q[7] and proved the other 15, where in ``make signoff`` it had
+proved all 16. The check now allows 600 s a register (the patch step keeps
+its 60 s, an input of the ECO stage), and run alone again it proved all 16
+in 128 s::
+
+    PASS equiv points: 16 of 16 registers that signoff left undecided are proved equal by ABC's &cec
+
 The patch
 =========
 

@@ -21,6 +21,8 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco"))
 import patch  # noqa: E402
 
+CEC_SECONDS = 600
+
 UNDECIDED = re.compile(r"^undecided registers (\S+)$")
 FINAL_ONLY = re.compile(r"^only in the final netlist: (\S+)$")
 
@@ -67,6 +69,10 @@ def main():
         if not os.path.isfile(path):
             fail(f"no netlist dump {path}")
     os.makedirs(work, exist_ok=True)
+    # A register alone gets up to CEC_SECONDS of &cec. The patch step's 60 s left one syndrome register undecided in
+    # one run of three on the eighth build (a different one each time), so this check allows ten times as long; the
+    # patch step keeps its own limit, which is an input of the ECO stage.
+    patch.CEC_SECONDS = CEC_SECONDS
     liberty = patch.read_liberty(patch.liberty_files())
     final = patch.Design(final_dump, liberty)
     synth = patch.Design(synth_dump, liberty)

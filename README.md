@@ -118,8 +118,10 @@ gave:
     SIGNOFF OPEN gpc_stall (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
 
 The own check flow/check/equiv_points.py proves each of the 16 undecided
-registers equal with ABC's `&cec` and stands in for the open row; every own
-check passes. The hand-off of this build (`make VARIANT=stall
+registers equal with ABC's `&cec` and stands in for the open row. With the
+patch step's 60 s a register it left one register undecided, a different one
+in each of two runs (a fail), so it now allows 600 s and then proved all 16
+alone (runs/eco_stall.rst, Eighth build); every other own check passes. The hand-off of this build (`make VARIANT=stall
 BUILD=build/gpc_stall handoff handoff-check`) is in runs/release.rst; it is
 not a release.
 
