@@ -138,6 +138,15 @@ in 128 s::
 
     PASS equiv points: 16 of 16 registers that signoff left undecided are proved equal by ABC's &cec
 
+``make signoff`` was then run again at commit 804aa40 in the same build
+folder. Every stage was current by content, so it ran only the two levels
+(6 cores each, side by side), and it exited 0::
+
+    SIGNOFF PASS gpc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN gpc_stall (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+with both sets of own checks passing and equiv points proving 16 of 16.
+
 The patch
 =========
 

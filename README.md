@@ -125,6 +125,12 @@ alone (runs/eco_stall.rst, Eighth build); every other own check passes. The hand
 BUILD=build/gpc_stall handoff handoff-check`) is in runs/release.rst; it is
 not a release.
 
+`make signoff` was then run again at commit 804aa40 in the same build folder:
+every stage was current by content, so only the two levels ran, and it
+exited 0 with `SIGNOFF PASS gpc: 28 passed` and `SIGNOFF OPEN gpc_stall
+(not signed off): 28 passed; open: equiv`, both own-check sets passing and
+equiv points proving 16 of 16.
+
 | target | limit | measured | run |
 |---|---|---|---|
 | bench against the model | bit-exact | 15 of 15 bench items, gatesim 24 of 24 | whole signoff run of `gpc_stall`, eighth build |
